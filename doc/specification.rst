@@ -557,6 +557,10 @@ and banks (5,618 um2 of it the eight banks). At the starting utilization of
 chosen because 8, 12 and 16 gave 49,505, 50,558 and 51,906 synthesized
 cells, and placement adds about 2,700 more.
 
+The die is 194.022 x 130.14 um (25,250 um2). From RTL freeze on the
+specification limits the die to at most 25,300 um2, so this outline stays
+fixed and later changes must fit it.
+
 The banks stand in one row along the north edge, flush with the core's
 edges, because a row piece under 14 um beside a macro gets no tap. The row
 is four mirrored pairs (MY left of R0), each sharing one pin channel:
