@@ -68,6 +68,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/scripts/global_route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/scripts/global_route_post.tcl
 
+# HOLD REPAIR ON THE ROUTED LAYOUT
+# Hold is repaired once more on the extracted routed layout, ahead of the fill
+# cells (flow/scripts/hold_eco.tcl). The margin is the block's own 8 ps of hold
+# plus the 3.3 ps by which this extraction read hold better than the
+# sign-off's at worst, over every end of run 08, and a little for the wires
+# that are routed again.
+export PRE_FILLCELL_TCL = $(DESIGN_DIR)/scripts/hold_eco.tcl
+export HOLD_ECO_MARGIN = 12
+export HOLD_ECO_SETUP_MARGIN = 10
+export HOLD_ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # FINISHING
 # The banks have no layout of their own in the platform.
 export GDS_ALLOW_EMPTY = fakeram_256x64

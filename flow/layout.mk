@@ -4,6 +4,7 @@
 # stitched at global placement (flow/flow.mk).
 RESIZED_DB := $(FLOW_RESULTS)/3_place.odb
 CTS_DB := $(FLOW_RESULTS)/4_cts.odb
+DETAILED_DB := $(FLOW_RESULTS)/5_2_route.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
@@ -24,10 +25,15 @@ cts: $(CTS_DB)
 $(CTS_DB): $(RESIZED_DB) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl
 	$(FLOW_MAKE) do-4_1_cts do-4_cts
 
+# Global and detailed routing, then hold repair on the extracted wires with
+# the fill cells
 route: $(ROUTED_DB)
 
-$(ROUTED_DB): $(CTS_DB) flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl
-	$(FLOW_MAKE) do-route
+$(DETAILED_DB): $(CTS_DB) flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl
+	$(FLOW_MAKE) do-5_1_grt do-5_2_route
+
+$(ROUTED_DB): $(DETAILED_DB) flow/scripts/hold_eco.tcl
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: $(FINAL_DB)
 
