@@ -294,11 +294,70 @@ releases after two edges of its clock. Minimum lengths:
   holds. The release is latched by the core as an update request, which
   copies the reset values and clears the cache. The slave accepts no write
   until that sequence has finished, and a sequence that was running at the
-  reset finishes first.
+  reset finishes first. The cycle rule is given below.
 - Both resets together give the same state as a ``rst_core_n`` pulse
   followed by a ``rst_cfg_n`` pulse.
 - No port accepts a transfer while its domain is in reset, including at
   the edge at which the reset pin falls.
+
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is not reset by ``rst_cfg_n``, so ``req_ready`` does not fall
+when the pin falls, and footprints go on using the shadow copy. The core
+acts on the release only. Edges below are ``clk_core`` rising edges, and
+edge 0 is the first ``clk_cfg`` rising edge at which ``rst_cfg_n`` is seen
+high at the pin after at least its minimum low time. ``clk_cfg`` rises at
+the even edges. A footprint is transferred at an edge where ``req_valid``
+and ``req_ready`` are both high.
+
+Edge ``c`` is the copy. It is the first edge from edge 8 before which
+every footprint accepted so far has reached the result FIFO. With
+``res_ready`` held high, it is the edge at which the last of their
+results is transferred, or edge 8 if that comes earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - ``req_ready``
+     - sampler state of a footprint transferred there
+   * - from the fall of the pin to edge 5
+     - as without the reset
+     - old state
+   * - 6 to ``c + 1``
+     - low
+     - none is transferred
+   * - ``c``
+     - low
+     - the shadow copy takes the reset values and every cache line is
+       invalidated
+   * - from ``c + 2``
+     - as without the reset
+     - reset values
+
+- No footprint is dropped. One accepted while the pin is low finishes
+  with the old state like any other accepted up to edge 5.
+- With an empty pipeline at edge 8, the copy is made at edge 8 and the
+  first footprint can be transferred at edge 10.
+- After the release, ``STATUS.UPDATE_BUSY`` reads 1 for a read whose
+  address is taken at edge ``c + 1`` or earlier, and 0 from edge ``c + 2``
+  on.
+
+The table assumes that no write (an invalidate included) is outstanding
+when the pin falls. For a write whose later handshake is at edge ``n``
+(counted as in the update sequence table), the first ``clk_cfg`` edge
+``L`` at which ``rst_cfg_n`` is seen low decides:
+
+- ``L`` at or before ``n + 2``: the write is lost. No sequence runs, no
+  ``B`` is sent and the register holds its reset value.
+- ``L`` after ``n + 2``: the write's sequence runs, but its ``B`` is not
+  sent. Its copy takes the written value if the copy edge is at or before
+  ``L``, and the reset values otherwise. Footprints transferred after that
+  sequence and up to edge 5 use this copy instead of the old state.
+- If the write's sequence still runs at edge 5, the release's sequence
+  starts right after its copy and ``req_ready`` stays low between the two.
+  The second copy is made at least four edges after the first.
 
 Where requests meet
 -------------------

@@ -37,6 +37,13 @@ unit-cache:
 	rm -rf $(UNIT_BUILD)/cache
 	BUILD=$(CURDIR)/$(UNIT_BUILD)/cache bash tests/unit/cache/run_cache_tests.sh
 
+# The same runs in the four-state simulator, outside make unit.
+.PHONY: unit-cache-four-state
+unit-cache-four-state:
+	rm -rf $(UNIT_BUILD)/cache_four_state
+	SIMULATOR=four-state SIMULATE='$(SIMULATE)' BUILD=$(CURDIR)/$(UNIT_BUILD)/cache_four_state \
+	  bash tests/unit/cache/run_cache_tests.sh
+
 # BENCHES RUN FROM HERE
 # $(call unit_build,BENCH,SOURCES) and $(call unit_case,BENCH,RUN,PLUSARGS).
 # A run passes when the simulation exits cleanly with its PASS line and

@@ -9,7 +9,7 @@ import re
 import sys
 
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL))\s", re.MULTILINE)
-MODULE = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.MULTILINE | re.DOTALL)
+MODULE = re.compile(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", re.MULTILINE | re.DOTALL)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.MULTILINE)
 
 

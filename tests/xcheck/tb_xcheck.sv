@@ -3,10 +3,11 @@
 
 module tb_xcheck;
 
-  localparam integer CHECK_CYCLES = 480;  // checked cycles from the reset fall
-  localparam integer IDLE_CYCLES  = 150;  // idle cycles from the reset fall
+  localparam integer IDLE_CYCLES  = 150;  // idle cycles after the power-up reset
+  localparam integer DRAIN_CYCLES = 300;  // cycles allowed for a phase's traffic to finish
   localparam integer FOOTPRINTS   = 6;
   localparam integer REPORT_LIMIT = 20;
+  localparam integer TIME_LIMIT   = 6000; // cycles for the whole sequence
 
   // CLOCKS
   // clk_cfg rises with every second rising edge of clk_core. Stimulus moves
@@ -126,9 +127,12 @@ module tb_xcheck;
                                  "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
 
   logic   checking = 1'b0;
+  string  phase    = "power-up";
   integer cycle    = 0;
   integer checked  = 0;
   integer unknowns = 0;
+  integer phase_checked  = 0;
+  integer phase_unknowns = 0;
   integer unknown_at_start = 0;
 
   initial
@@ -137,13 +141,15 @@ module tb_xcheck;
   always @(negedge clk_core) begin
     cycle <= cycle + 1;
     if (checking) begin
-      checked <= checked + 1;
+      checked       = checked + 1;
+      phase_checked = phase_checked + 1;
       if ($isunknown(control)) begin
         for (int bit_index = 0; bit_index < 17; bit_index++) begin
           if ($isunknown(control[16 - bit_index])) begin
-            unknowns = unknowns + 1;
+            unknowns       = unknowns + 1;
+            phase_unknowns = phase_unknowns + 1;
             if (unknowns <= REPORT_LIMIT)
-              $display("XCHECK %0t, cycle %0d: %s is %b", $time, cycle, control_name[bit_index],
+              $display("XCHECK %0t, cycle %0d, %s: %s is %b", $time, cycle, phase, control_name[bit_index],
                        control[16 - bit_index]);
           end
         end
@@ -152,7 +158,10 @@ module tb_xcheck;
   end
 
   // HANDSHAKE COUNTS
-  // A value read at a falling edge is the one that the next rising edge takes.
+  // A value read at a falling edge is the one that the next rising edge
+  // takes, unless a reset pin falls before that edge. Every pulse lasts
+  // several cycles, so a core handshake read while rst_core_n was high is
+  // dropped when the pin is low at the next falling edge.
   logic   result_taken;
   logic   fill_taken;
   logic   beat_taken;
@@ -162,28 +171,29 @@ module tb_xcheck;
   integer lines_returned    = 0;
 
   initial begin
-    result_taken  = 1'b0;
-    fill_taken    = 1'b0;
-    beat_taken    = 1'b0;
+    result_taken = 1'b0;
+    fill_taken   = 1'b0;
+    beat_taken   = 1'b0;
   end
 
   always @(negedge clk_core) begin
-    if (result_taken)
+    if (result_taken && rst_core_n)
       results_returned = results_returned + 1;
     result_taken = res_ready && res_valid === 1'b1;
   end
 
   // L1 STUB
   // Every line requested is answered in order with eight beats of any data.
+  // The L1 shares the core reset, so a core reset drops the lines owed.
   integer lines_owed = 0;
   integer beat       = 0;
 
   always @(negedge clk_core) begin
-    if (fill_taken) begin
+    if (fill_taken && rst_core_n) begin
       lines_requested = lines_requested + 1;
       lines_owed      = lines_owed + 1;
     end
-    if (beat_taken) begin
+    if (beat_taken && rst_core_n) begin
       beat = beat + 1;
       if (beat == 8) begin
         beat           = 0;
@@ -191,7 +201,12 @@ module tb_xcheck;
         lines_returned = lines_returned + 1;
       end
     end
-    if (beat_taken || !fill_data_valid) begin
+    if (!rst_core_n) begin
+      lines_requested = lines_requested - lines_owed;
+      lines_owed      = 0;
+      beat            = 0;
+      fill_data_valid = 1'b0;
+    end else if (beat_taken || !fill_data_valid) begin
       fill_data_valid = lines_owed > 0;
       for (int word = 0; word < 8; word++)
         fill_data_beat[32 * word +: 32] = $urandom;
@@ -207,6 +222,9 @@ module tb_xcheck;
     while (clk_cfg)
       @(negedge clk_core);
   endtask
+
+  integer writes_done = 0;
+  integer reads_done  = 0;
 
   task automatic axi_write(input [11:0] address, input [31:0] data);
     logic address_sent;
@@ -236,8 +254,34 @@ module tb_xcheck;
     end
     while (axi_bvalid !== 1'b1)
       cfg_cycle();
-    $display("XCHECK write 0x%03h = 0x%08h, response %b", address, data, axi_bresp);
+    $display("XCHECK %s: write 0x%03h = 0x%08h, response %b", phase, address, data, axi_bresp);
+    writes_done = writes_done + 1;
     cfg_cycle();
+  endtask
+
+  // A write left in flight for a configuration reset to abort: its valids
+  // drop when the pin falls, and no response is awaited.
+  task automatic axi_write_aborted(input [11:0] address, input [31:0] data);
+    logic address_seen;
+    logic data_seen;
+    cfg_cycle();
+    axi_awvalid = 1'b1;
+    axi_awaddr  = address;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hf;
+    while ((axi_awvalid || axi_wvalid) && rst_cfg_n) begin
+      address_seen = axi_awvalid && axi_awready === 1'b1;
+      data_seen    = axi_wvalid && axi_wready === 1'b1;
+      cfg_cycle();
+      if (address_seen)
+        axi_awvalid = 1'b0;
+      if (data_seen)
+        axi_wvalid = 1'b0;
+    end
+    wait (!rst_cfg_n);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
   endtask
 
   task automatic axi_read(input [11:0] address);
@@ -252,7 +296,8 @@ module tb_xcheck;
     axi_arvalid = 1'b0;
     while (axi_rvalid !== 1'b1)
       cfg_cycle();
-    $display("XCHECK read 0x%03h = 0x%08h, response %b", address, axi_rdata, axi_rresp);
+    $display("XCHECK %s: read 0x%03h = 0x%08h, response %b", phase, address, axi_rdata, axi_rresp);
+    reads_done = reads_done + 1;
     cfg_cycle();
   endtask
 
@@ -267,6 +312,8 @@ module tb_xcheck;
     '{32'h3f800000, 32'h3f800000, 32'h3f800000, 32'h3c800000, 32'hbc800000, 32'h00000000, 32'h00000000, 32'h3c800000, 32'hbc800000}
   };
 
+  // A transfer read at a falling edge is not counted if rst_core_n fell
+  // before the rising edge, and the footprint is then offered again.
   task automatic send_footprint(input integer number);
     logic taken;
     @(negedge clk_core);
@@ -276,14 +323,129 @@ module tb_xcheck;
     do begin
       taken = req_ready === 1'b1;
       @(negedge clk_core);
+      if (!rst_core_n)
+        taken = 1'b0;
     end while (!taken);
     req_valid = 1'b0;
     requests_accepted = requests_accepted + 1;
   endtask
 
+  task automatic send_footprints;
+    for (int number = 0; number < FOOTPRINTS; number++)
+      send_footprint(number);
+  endtask
+
+  // Two batches, so that a pulse PULSE_DELAY cycles in meets line fills of
+  // the first and footprints of the second.
+  localparam integer PULSE_DELAY = 44;
+
+  task automatic send_two_batches;
+    send_footprints();
+    repeat (30)
+      @(negedge clk_core);
+    send_footprints();
+  endtask
+
+  // PHASES
+  // A phase's traffic is counted from its mark, which is set at the release
+  // when a core reset has dropped the footprints in flight. The phase ends
+  // once every footprint accepted since the mark has its result and no line
+  // is owed, or after DRAIN_CYCLES.
+  integer failures = 0;
+  integer accepted_mark;
+  integer returned_mark;
+  integer writes_mark;
+  integer reads_mark;
+
+  task automatic mark_traffic;
+    accepted_mark = requests_accepted;
+    returned_mark = results_returned;
+    writes_mark   = writes_done;
+    reads_mark    = reads_done;
+  endtask
+
+  task automatic end_phase(input integer footprints_wanted, input integer writes_wanted,
+                           input integer reads_wanted);
+    integer waited;
+    integer accepted;
+    integer returned;
+    waited   = 0;
+    accepted = requests_accepted - accepted_mark;
+    returned = results_returned - returned_mark;
+    while (waited < DRAIN_CYCLES && !(returned == accepted && lines_owed == 0)) begin
+      @(negedge clk_core);
+      waited   = waited + 1;
+      accepted = requests_accepted - accepted_mark;
+      returned = results_returned - returned_mark;
+    end
+    $display("XCHECK phase %s: %0d cycles checked, %0d unknown control bits, %0d footprints accepted, %0d results, %0d writes, %0d reads",
+             phase, phase_checked, phase_unknowns, accepted, returned, writes_done - writes_mark,
+             reads_done - reads_mark);
+    if (phase_unknowns != 0) begin
+      failures = failures + 1;
+      $display("XCHECK FAIL: phase %s: a control output was unknown", phase);
+    end
+    if (accepted < footprints_wanted || returned != accepted || lines_owed != 0
+        || writes_done - writes_mark < writes_wanted || reads_done - reads_mark < reads_wanted) begin
+      failures = failures + 1;
+      $display("XCHECK FAIL: phase %s: the traffic did not complete", phase);
+    end
+    phase_checked  = 0;
+    phase_unknowns = 0;
+  endtask
+
+  integer dropped = 0;
+
+  task automatic report_fall(input logic core_reset);
+    $display("XCHECK %s: pins fall at %0t with %0d footprints and %0d lines in flight", phase, $time,
+             requests_accepted - results_returned - dropped, lines_owed);
+    if (core_reset)
+      dropped = requests_accepted - results_returned;
+  endtask
+
+  // Pulses fall a quarter cycle before a rising edge, inside any handshake
+  // of that cycle, and each pin stays low for its minimum: 4 clk_core cycles
+  // for rst_core_n and 4 clk_cfg cycles for rst_cfg_n.
+  task automatic pulse_core;
+    @(negedge clk_core);
+    #0.25;
+    rst_core_n = 1'b0;
+    report_fall(1'b1);
+    @(negedge clk_core);
+    #3.25;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg;
+    cfg_cycle();
+    #0.25;
+    rst_cfg_n = 1'b0;
+    report_fall(1'b0);
+    @(negedge clk_core);
+    #7.25;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // The check starts at the first falling edge after the pins fall.
+  task automatic pulse_both;
+    cfg_cycle();
+    #0.25;
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    report_fall(1'b1);
+    @(negedge clk_core);
+    checking = 1'b1;
+    #3.25;
+    rst_core_n = 1'b1;
+    #4.0;
+    rst_cfg_n = 1'b1;
+  endtask
+
   // SEQUENCE
-  // Both pins fall together inside a cycle and each rises after its own
-  // minimum: 4 clk_core cycles and 4 clk_cfg cycles.
+  // Power-up with both pins from an unknown start, then in mid-traffic
+  // rst_core_n alone, rst_cfg_n alone and both together. After each pulse
+  // come a write, a read and footprints, the first of them offered while
+  // the pins are still low.
   initial begin
     repeat (3)
       @(negedge clk_core);
@@ -291,53 +453,94 @@ module tb_xcheck;
       if ($isunknown(control[bit_index]))
         unknown_at_start = unknown_at_start + 1;
     $display("XCHECK before reset: %0d of 17 control bits unknown", unknown_at_start);
-    #0.25;
-    rst_core_n = 1'b0;
-    rst_cfg_n  = 1'b0;
-    @(negedge clk_core);
-    checking = 1'b1;
-    #3.25;
-    rst_core_n = 1'b1;
-    #4.0;
-    rst_cfg_n = 1'b1;
 
-    while (checked < IDLE_CYCLES)
+    // power-up
+    mark_traffic();
+    pulse_both();
+    repeat (IDLE_CYCLES)
       @(negedge clk_core);
-
     axi_write(12'h008, 32'd6);
     axi_read(12'h008);
-    for (int number = 0; number < FOOTPRINTS; number++)
-      send_footprint(number);
+    send_footprints();
+    end_phase(FOOTPRINTS, 1, 1);
 
-    while (checked < CHECK_CYCLES)
-      @(negedge clk_core);
+    // core reset alone, with footprints and fills in flight and a read
+    phase = "rst_core_n alone";
+    axi_write(12'h008, 32'd5);
+    fork
+      send_two_batches();
+      begin
+        repeat (PULSE_DELAY)
+          @(negedge clk_core);
+        fork
+          axi_read(12'h00c);
+        join_none
+        pulse_core();
+        mark_traffic();
+      end
+    join
+    axi_write(12'h008, 32'd6);
+    axi_read(12'h008);
+    send_footprints();
+    end_phase(FOOTPRINTS, 1, 1);
+
+    // configuration reset alone, with a write aborted and footprints in flight
+    phase = "rst_cfg_n alone";
+    axi_write(12'h008, 32'd4);
+    mark_traffic();
+    fork
+      send_two_batches();
+      axi_write_aborted(12'h008, 32'd5);
+      begin
+        repeat (PULSE_DELAY)
+          @(negedge clk_core);
+        pulse_cfg();
+      end
+    join
+    axi_write(12'h008, 32'd6);
+    axi_read(12'h008);
+    send_footprints();
+    end_phase(3 * FOOTPRINTS, 1, 1);
+
+    // both together, with footprints and fills in flight
+    phase = "both";
+    axi_write(12'h008, 32'd7);
+    fork
+      send_two_batches();
+      begin
+        repeat (PULSE_DELAY)
+          @(negedge clk_core);
+        pulse_both();
+        mark_traffic();
+      end
+    join
+    axi_write(12'h008, 32'd6);
+    axi_read(12'h008);
+    send_footprints();
+    end_phase(FOOTPRINTS, 1, 1);
     checking = 1'b0;
 
     report();
-    if (unknowns != 0)
-      $error("XCHECK FAIL: a control output was unknown after reset");
-    else if (unknown_at_start == 0)
+    if (unknown_at_start == 0)
       $error("XCHECK FAIL: no control output was unknown before reset, so the start was not unknown");
-    else if (requests_accepted != FOOTPRINTS || results_returned != FOOTPRINTS
-             || lines_requested == 0 || lines_returned != lines_requested)
-      $error("XCHECK FAIL: the traffic did not complete");
+    else if (failures != 0 || unknowns != 0)
+      $error("XCHECK FAIL: %0d phases failed", failures);
     else
       $display("XCHECK PASS");
     $finish;
   end
 
   task automatic report;
-    $display("XCHECK %0d cycles checked, %0d unknown control bits, %0d of %0d footprints accepted, %0d results, %0d lines requested, %0d returned",
-             checked, unknowns, requests_accepted, FOOTPRINTS, results_returned, lines_requested,
-             lines_returned);
+    $display("XCHECK %0d cycles checked, %0d unknown control bits, %0d lines requested, %0d returned",
+             checked, unknowns, lines_requested, lines_returned);
   endtask
 
   // WATCHDOG
   // A handshake that never completes ends the run here.
   initial begin
-    #(2.0 * CHECK_CYCLES);
+    #(1.0 * TIME_LIMIT);
     report();
-    $error("XCHECK FAIL: the sequence did not finish within %0d cycles", 2 * CHECK_CYCLES);
+    $error("XCHECK FAIL: the sequence did not finish within %0d cycles, in phase %s", TIME_LIMIT, phase);
     $finish;
   end
 

@@ -5,7 +5,18 @@ BUILD=${BUILD:-$ROOT/build/cache/unit}
 SEEDS=${SEEDS:-"1 2 3"}
 DEPTHS=${DEPTHS:-"16 8 24"}
 RANDOM_FOOTPRINTS=${RANDOM_FOOTPRINTS:-300}
-SIMULATOR=${SIMULATOR:-verilator}                # or poppy, four-state
+SIMULATOR=${SIMULATOR:-verilator}                # or four-state, whose command ending in -f is SIMULATE
+case "$SIMULATOR" in
+  verilator) ;;
+  four-state)
+    if [ -z "${SIMULATE:-}" ]; then
+      echo "SIMULATE does not name the four-state simulator's command"
+      exit 1
+    fi ;;
+  *)
+    echo "unknown SIMULATOR $SIMULATOR"
+    exit 1 ;;
+esac
 mkdir -p "$BUILD"
 
 # Behavioural clock gate in place of the wrapper, which instantiates a kit cell.
@@ -56,7 +67,9 @@ for depth in $DEPTHS; do
     if [ "$SIMULATOR" = verilator ]; then
       "$object/sim" +commands="$commands" +seed="$seed" +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
     else
-      poppy sim $SOURCES --top tb_tex_cache -G MISS_QUEUE_DEPTH=$depth +commands="$commands" +seed="$seed" > "$log" 2>&1
+      arguments="$BUILD/depth${depth}_seed$seed.f"
+      printf '%s\n' --top tb_tex_cache -G MISS_QUEUE_DEPTH=$depth +commands="$commands" +seed="$seed" $SOURCES > "$arguments"
+      $SIMULATE "$arguments" > "$log" 2>&1
     fi
     if grep -q '^PASS$' "$log" && ! grep -qE '^FAIL$|ERROR' "$log"; then
       passed=$((passed + 1))
