@@ -14,7 +14,8 @@ export ROUTER_CTS_ARGS := -max_skew 40 -no_gate_clones
 export ROUTER_HOLD_ARGS := -hold_missed_only
 
 # SIMULATION
-# The scan shift simulation (scripts/scan_shift.py) appends its file list.
+# The scan shift simulation (scripts/scan_shift.py) and the cache bench's
+# four-state runs (unit-cache-four-state) append their file lists.
 SIMULATE := poppy sim --threads 1 --build-threads 1 --seed 1 -nospecify -f
 
 # SYNTHESIS

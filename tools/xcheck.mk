@@ -1,8 +1,9 @@
 # FOUR-STATE RESET CHECK
 # Poppy runs tests/xcheck/tb_xcheck.sv from an unknown start, on the RTL
-# (xcheck) or on the synthesized netlist with the kit's cell models
-# (xcheck-netlist). XCHECK_RTL and XCHECK_DIR can name another RTL folder and
-# its own build folder, such as a copy with one reset removed.
+# (xcheck), on the synthesized netlist with the kit's cell models
+# (xcheck-netlist) or on the routed netlist (xcheck-routed). XCHECK_RTL and
+# XCHECK_DIR can name another RTL folder and its own build folder, such as a
+# copy with one reset removed, and XCHECK_ROUTED_NETLIST another netlist.
 FLOW_HOME ?= /opt/orfs/flow
 XCHECK_DIR := build/xcheck
 XCHECK_RTL := rtl
@@ -17,7 +18,7 @@ xcheck_verdict = grep -iE '^XCHECK|error' $(1) | tail -n 25; \
      && ! grep -qiE 'XCHECK FAIL|error' $(1); then echo "xcheck: pass ($(1))"; \
   else echo "xcheck: FAIL ($(1))"; exit 1; fi
 
-.PHONY: xcheck xcheck-netlist
+.PHONY: xcheck xcheck-netlist xcheck-routed
 
 xcheck:
 	rm -rf $(XCHECK_DIR)/rtl
@@ -36,3 +37,23 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	  $(XCHECK_KIT)/fakeram_256x64.v $(XCHECK_NETLIST) tests/xcheck/tb_xcheck.sv \
 	  > $(XCHECK_DIR)/netlist/xcheck.log 2>&1; \
 	  status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist/xcheck.log,$$status)
+
+# The final routed netlist, with its clock tree and hold buffers, runs the
+# same way. Tap, filler and decap cells take the kit's empty models. The
+# netlist is read as the layout left it and is not rebuilt here, so a
+# missing netlist fails the check.
+XCHECK_ROUTED_NETLIST = $(FINAL_NETLIST)
+XCHECK_PHYSICAL := $(XCHECK_KIT)/stdcell/empty.v
+
+xcheck-routed:
+	rm -rf $(XCHECK_DIR)/routed
+	mkdir -p $(XCHECK_DIR)/routed
+	@test -s "$(XCHECK_ROUTED_NETLIST)" || { echo "xcheck: FAIL, no routed netlist at '$(XCHECK_ROUTED_NETLIST)'"; exit 1; }
+	python3 tests/xcheck/cell_aliases.py $(XCHECK_ROUTED_NETLIST) $(XCHECK_DIR)/routed/cell_aliases.v \
+	  $(XCHECK_CELLS) $(XCHECK_PHYSICAL)
+	@start=$$(date +%s); \
+	  $(XCHECK_SIM) -nospecify $(XCHECK_CELLS) $(XCHECK_PHYSICAL) $(XCHECK_DIR)/routed/cell_aliases.v \
+	  $(XCHECK_KIT)/fakeram_256x64.v $(XCHECK_ROUTED_NETLIST) tests/xcheck/tb_xcheck.sv \
+	  > $(XCHECK_DIR)/routed/xcheck.log 2>&1; \
+	  status=$$?; echo "xcheck: $(XCHECK_ROUTED_NETLIST) simulated in $$(( $$(date +%s) - start )) s"; \
+	  $(call xcheck_verdict,$(XCHECK_DIR)/routed/xcheck.log,$$status)
