@@ -101,8 +101,15 @@ final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=build/flow/pictures/layout.png \
 	  openroad -exit -no_init flow/scripts/picture.tcl
 
-# The picture that runs/ keeps. At 0.27 um a pixel it stays under 300 KB and
-# still draws the cells.
-runs-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=runs/layout.png PICTURE_RESOLUTION=0.27 \
-	  openroad -exit -no_init flow/scripts/picture.tcl
+# The pictures that runs/ keeps. They read a DEF, because the installed
+# OpenROAD cannot read the router's newer database schema. Another run is
+# drawn with PICTURE_DEF=<its results>/6_final.def. The unit and clock tree
+# pictures need the GUI's highlights, so they run with -gui on the offscreen
+# platform. Each resolution keeps its file near 300 KB.
+PICTURE_DEF := $(FINAL_DEF)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) openroad -exit -no_init
+
+runs-picture: $(PICTURE_DEF)
+	PICTURE=runs/layout.png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) flow/scripts/picture.tcl
+	PICTURE=runs/placement_units.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
+	PICTURE=runs/clock_tree.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
