@@ -30,4 +30,4 @@ signoff-ci:
 
 signoff: layout
 	signoff run signoff/amravati_tex.toml --out build/signoff/amravati_tex; \
-	  status=$$?; $(MAKE) --no-print-directory layout-checks xcheck-netlist || status=1; exit $$status
+	  status=$$?; $(MAKE) --no-print-directory layout-checks xcheck-netlist xcheck-routed || status=1; exit $$status
