@@ -142,11 +142,12 @@ With ``Mm`` and ``em`` the major component's significand and exponent:
 
 - ``R = floor((2^47 - 1) / Mm)``, a 24-bit integer in [2^23, 2^24 - 1].
 - A component ``c`` (significand ``Mc``, exponent ``ec``, sign ``sgn``) is
-  aligned to the major component as
-  ``A(c) = sgn x min(floor(Mc x 2^(ec - em + 8)), 2^35 - 1)``.
-  ``floor`` of a negative power of two is a right shift of ``Mc``. For
-  ``sc`` and ``tc`` the bound never applies, because their keys do not exceed
-  the major key, so ``|A| < 2^32``.
+  aligned to the major component, with a scale ``k`` that is 0 but for
+  large derivatives (below), as
+  ``A(c) = sgn x floor(Mc x 2^(ec - em - k + 8))``.
+  ``floor`` of a negative power of two is a right shift of ``Mc``. The keys
+  of ``sc`` and ``tc`` do not exceed the major key, so for them
+  ``|A| < 2^32``.
 
 Face coordinates
 ~~~~~~~~~~~~~~~~
@@ -165,21 +166,40 @@ face's edge.
 Face-space derivatives
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For each derivative vector (x and y):
+For each derivative vector (x and y), its three components ``dsc``,
+``dtc`` and ``dma`` share one scale
+
+``k = max(0, et - em - 3)``,
+
+where ``et`` is the largest of their exponents as decoded (0 for a zero, a
+denormal or a NaN, 255 for an infinity). Every component of the vector is
+aligned with this ``k``, so ``|A| < 2^35`` for each of them. Then
 
 - ``Es = A(dsc) - floor(Qs x A(dma) / 2^22)``, clamped to
   [-(2^35 - 1), 2^35 - 1].
-- ``du = floor(Es x R / 2^32)``, clamped to [-(2^26 - 1), 2^26 - 1].
+- ``du' = floor(Es x R / 2^32)``, clamped to [-(2^26 - 1), 2^26 - 1].
+- ``du = du' x 2^k``, clamped to [-(2^26 - 1), 2^26 - 1].
 
-``dv`` follows from ``dtc``, ``Qt`` and ``Et`` in the same way. This is the
-derivative of ``(sc / |ma| + 1) / 2`` in 2^-24 of a face side.
+``dv`` follows from ``dtc``, ``Qt``, ``Et`` and ``dv'`` in the same way,
+with the same ``k``. This is the derivative of ``(sc / |ma| + 1) / 2`` in
+2^-24 of a face side. ``k`` stays 0 until a component reaches 8 to 16
+times ``|ma|``.
 
-Note that ``A`` of a derivative component saturates once the component
-exceeds 2^27 / ``Mm`` times ``|ma|`` (8 to 16 times). The two terms of
-``Es`` are then no longer in proportion, so such a derivative, an infinite
-one included, gives a defined ``du`` that can be far smaller than the
-true derivative, and its sign can differ. Compare against these rules, not
-against floating-point arithmetic, for such inputs.
+These rules keep ``du`` and ``dv`` within 64 x 2^k of the exact
+derivative of the decoded inputs, clamped to the same range, so they have
+its sign wherever it lies further than that from zero. From ``k = 20`` on
+this bound exceeds the clamp, so a nearly radial derivative (one along the
+direction, whose exact ``du`` and ``dv`` are small) can give full-scale
+``du`` and ``dv``.
+
+Because the terms of ``Es`` share one scale, doubling a vector with
+``k > 0`` (every component finite and normal) doubles its ``du`` and ``dv``
+exactly until they clamp. A derivative that grows by powers of two, up to
+an infinite one, therefore gives a footprint that only grows, and between
+powers of two it grows to within the rounding above. Once both derivative
+vectors clamp, ``Lmin`` is at least 2^26 - 1 and the level before the clamp
+is ``SIZE_LOG2 + 2 + LOD_BIAS``, which is the coarsest level ``LMAX`` for
+any ``LOD_BIAS`` of -2 or more.
 
 Axis lengths, major axis and probe count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,6 +614,13 @@ Timing budgets
   mouth of its channel, so that banks and registers are balanced.
 - Every bank input needs 50 ps of hold, so the bank clocks must not arrive
   late against the registers that drive them.
+- The block keeps 8 ps of hold slack of its own at SS and FF in both
+  modes, on top of the 8 ps of hold uncertainty, after extraction. A block's
+  hold reads 4 to 6 ps worse in a flat timing of the top than alone, because
+  the top's clock and the neighbours' wires differ from the block's own
+  boundary model, and the top team must not have to repair hold inside the
+  block. The layout repairs hold to 12 ps on its own extraction of the routed
+  wires, which read hold up to 3.3 ps better than the sign-off's extraction.
 
 Power
 ~~~~~

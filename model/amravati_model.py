@@ -208,8 +208,14 @@ def align(component, major_exponent):
         magnitude = component.significand << shift
     else:
         magnitude = component.significand >> (-shift)
-    magnitude = min(magnitude, ALIGN_MAX)
+    assert magnitude <= ALIGN_MAX
     return -magnitude if component.sign else magnitude
+
+
+def derivative_scale(vector, major_exponent):
+    """k of one derivative vector: the alignment stays below 2^35 at em + k."""
+    top = max(component.exponent for component in vector)
+    return max(0, top - major_exponent - 3)
 
 
 def select(vector, axis_sign):
@@ -233,6 +239,7 @@ class Footprint:
         self.qt = 0
         self.du = [0, 0]
         self.dv = [0, 0]
+        self.scale = [0, 0]
         self.es = [0, 0]
         self.et = [0, 0]
         self.length = [0, 0]
@@ -285,11 +292,12 @@ def face_coordinate(aligned, recip):
     return coordinate, q, signed_q
 
 
-def face_derivative(aligned_d, signed_q, aligned_dma, recip):
+def face_derivative(aligned_d, signed_q, aligned_dma, recip, scale):
     """Returns (E, d) of one face-space derivative component."""
     error = aligned_d - ((signed_q * aligned_dma) >> 22)
     error = clamp(error, -ALIGN_MAX, ALIGN_MAX)
     derivative = clamp((error * recip) >> 32, -DERIV_MAX, DERIV_MAX)
+    derivative = clamp(derivative << scale, -DERIV_MAX, DERIV_MAX)
     return error, derivative
 
 
@@ -366,14 +374,17 @@ def setup(words9, state):
 
         # DERIVATIVES
         for index, vector in enumerate(derivs):
+            scale = derivative_scale(vector, major.exponent)
+            exponent = major.exponent + scale
             dsc = select(vector, sc_sel)
             dtc = select(vector, tc_sel)
             dma = vector[axis].negated(major.sign == 1)
-            aligned_dma = align(dma, major.exponent)
+            aligned_dma = align(dma, exponent)
+            fp.scale[index] = scale
             fp.es[index], fp.du[index] = face_derivative(
-                align(dsc, major.exponent), signed_qs, aligned_dma, recip)
+                align(dsc, exponent), signed_qs, aligned_dma, recip, scale)
             fp.et[index], fp.dv[index] = face_derivative(
-                align(dtc, major.exponent), signed_qt, aligned_dma, recip)
+                align(dtc, exponent), signed_qt, aligned_dma, recip, scale)
 
     # LENGTHS AND COUNT
     fp.length = [axis_length(fp.du[i], fp.dv[i]) for i in (0, 1)]

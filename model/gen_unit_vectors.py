@@ -18,6 +18,8 @@
 #   face (1), u (5), v (5), du_x dv_x du_y dv_y (7 each, 27-bit),
 #   length_x length_y (7 each), count before MAX_ANISO (2),
 #   level before the clamp (2, 8-bit)
+# setup/saturate.hex and setup/saturate_internal.hex, derivatives far above
+#   the major component, in the formats of setup.hex and setup_internal.hex
 # seam_step/seam_step.hex:
 #   face (1), u (5), v (5), orient (1), step_u (6), step_v (6),
 #   next_face (1), next_u (5), next_v (5), next_orient (1)
@@ -312,6 +314,13 @@ def state_fields(state):
     return [(1, state.size_log2), (1, state.levels), (2, state.max_aniso), (2, state.lod_bias & 0x1F)]
 
 
+def internal_fields(footprint):
+    return [(1, footprint.face), (5, footprint.u), (5, footprint.v),
+            (7, footprint.du[0]), (7, footprint.dv[0]), (7, footprint.du[1]), (7, footprint.dv[1]),
+            (7, footprint.length[0]), (7, footprint.length[1]),
+            (2, footprint.count_unclamped), (2, footprint.level_unclamped)]
+
+
 def gen_setup(generator):
     rows = []
     internal = []
@@ -320,10 +329,7 @@ def gen_setup(generator):
         footprint = model.setup(words, state)
         footprints.append(footprint)
         rows.append([(8, w) for w in words] + state_fields(state) + descriptor_fields(footprint.descriptor()))
-        internal.append([(1, footprint.face), (5, footprint.u), (5, footprint.v),
-                         (7, footprint.du[0]), (7, footprint.dv[0]), (7, footprint.du[1]), (7, footprint.dv[1]),
-                         (7, footprint.length[0]), (7, footprint.length[1]),
-                         (2, footprint.count_unclamped), (2, footprint.level_unclamped)])
+        internal.append(internal_fields(footprint))
     write_file("setup", "setup.hex", rows, "tex_setup: request and state in, descriptor out")
     write_file("setup", "setup_internal.hex", internal, "tex_setup intermediates, same order as setup.hex")
     counts = sorted(set(f.count for f in footprints))
@@ -345,6 +351,160 @@ def gen_setup(generator):
         sum(f.degenerate for f in footprints),
         sum(abs(f.step_u) == model.STEP_MAX or abs(f.step_v) == model.STEP_MAX for f in footprints)))
     return footprints
+
+
+# SATURATING DERIVATIVES
+# A derivative vector from 2^0 to 2^40 times |ma| and infinite, on every
+# face and with either sign, so that the derivative scale k runs from 0 to
+# its 5-bit cap. These have their own generator, so that the other files
+# stay as they were.
+
+INFINITY = 0x7F800000
+NAN = 0xFFC00001
+
+
+def scaled_vector(vector, exponent, magnitude):
+    return [f32(c * 2.0 ** exponent * magnitude) for c in vector]
+
+
+def fp_word(generator, exponent):
+    """A random sign and fraction at a biased exponent; 255 gives an infinity."""
+    fraction = 0 if exponent == 255 else generator.getrandbits(23)
+    return (generator.getrandbits(1) << 31) | (exponent << 23) | fraction
+
+
+def random_direction(generator, zeros=0):
+    vector = [generator.uniform(-1.0, 1.0) for _ in range(3)]
+    for index in generator.sample(range(3), zeros):
+        vector[index] = 0.0
+    return vector
+
+
+def sampler_state(size_log2, levels, max_aniso, lod_bias):
+    state = model.SamplerState()
+    state.write(model.ADDR_SIZE_LOG2, size_log2)
+    state.write(model.ADDR_LEVELS, levels)
+    state.write(model.ADDR_MAX_ANISO, max_aniso)
+    state.write(model.ADDR_LOD_BIAS, lod_bias & 0xFFFFFFFF)
+    return state
+
+
+def saturation_requests(generator):
+    cases = []
+    states = [sampler_state(12, 13, 16, lod_bias) for lod_bias in (0, -2, -3, 15)]
+
+    # Sweeps of one vector, the other small, zero or sweeping too. A zero
+    # component of a falling sweep is a NaN, which must count as zero.
+    for face in range(6):
+        state = states[face % len(states)]
+        for pattern in range(3):
+            scale_exp = generator.randint(-40, 40)
+            magnitude = 2.0 ** scale_exp
+            base = face_request(face, generator.random(), generator.random(), (0, 0), (0, 0), scale_exp=scale_exp)
+            first = random_direction(generator, zeros=pattern % 2)
+            second = random_direction(generator)
+            for sign in (1.0, -1.0):
+                vector = [sign * c for c in first]
+                for exponent in range(41):
+                    if pattern == 0:
+                        other = scaled_vector(second, -8, magnitude)
+                    elif pattern == 1:
+                        other = [0, 0, 0]
+                    else:
+                        other = scaled_vector(second, exponent, magnitude)
+                    swept = scaled_vector(vector, exponent, magnitude)
+                    if sign < 0:
+                        swept = [NAN if c == 0.0 else w for c, w in zip(vector, swept)]
+                    if face % 2:
+                        cases.append((base[0:3] + other + swept, state))
+                    else:
+                        cases.append((base[0:3] + swept + other, state))
+
+    # Infinite components, alone or with finite ones
+    for face in range(6):
+        state = states[(face + 1) % len(states)]
+        base = face_request(face, generator.random(), generator.random(), (0, 0), (0, 0),
+                            scale_exp=generator.randint(-30, 30))
+        magnitude = 2.0 ** generator.randint(-40, 10)
+        for axis in range(3):
+            for sign in (0, 0x80000000):
+                vector = scaled_vector(random_direction(generator, zeros=generator.randint(0, 2)), 0, magnitude)
+                vector[axis] = INFINITY | sign
+                other = scaled_vector(random_direction(generator), 0, magnitude)
+                if generator.random() < 0.5:
+                    other[(axis + 1) % 3] = INFINITY | (sign ^ 0x80000000)
+                cases.append((base[0:3] + vector + other, state))
+        for signs in range(8):
+            vector = [INFINITY | (((signs >> i) & 1) << 31) for i in range(3)]
+            cases.append((base[0:3] + vector + vector[::-1], state))
+
+    # A small component of a scaled vector, down to one unit of du' or dv'
+    # before the scale, with k from 20 to beyond its cap
+    for face in range(6):
+        state = states[(face + 3) % len(states)]
+        axis, sc_sel, tc_sel = model.FACE_TABLE[face]
+        scale_exp = generator.randint(-30, 30)
+        magnitude = 2.0 ** scale_exp
+        base = face_request(face, generator.uniform(0.45, 0.55), generator.uniform(0.45, 0.55), (0, 0), (0, 0),
+                            scale_exp=scale_exp)
+        for k in range(20, 36):
+            large = generator.choice((-1, 1)) * generator.uniform(1, 2) * 2.0 ** (k + 3) * magnitude
+            for ratio in range(22, 31, 2):
+                small = generator.choice((-1, 1)) * generator.uniform(1, 2) * 2.0 ** -ratio * abs(large)
+                vector = [0.0] * 3
+                vector[axis] = generator.uniform(-1, 1) * magnitude
+                large_axis, small_axis = (tc_sel[0], sc_sel[0]) if generator.random() < 0.5 else (sc_sel[0], tc_sel[0])
+                vector[large_axis] = large
+                vector[small_axis] = small
+                cases.append((base[0:3] + [f32(c) for c in vector] + [0, 0, 0], state))
+
+    # Terms that nearly cancel: dsc close to (sc / |ma|) dma, dma far above |ma|
+    for face in range(6):
+        state = states[(face + 2) % len(states)]
+        axis, sc_sel, tc_sel = model.FACE_TABLE[face]
+        for index in range(10):
+            scale_exp = generator.randint(-30, 30)
+            magnitude = 2.0 ** scale_exp
+            u = generator.choice((generator.uniform(0.0, 0.2), generator.uniform(0.8, 1.0)))
+            base = face_request(face, u, generator.random(), (0, 0), (0, 0), scale_exp=scale_exp)
+            ratio = 2 * u - 1
+            major = generator.choice((-1, 1)) * generator.uniform(1, 2) * 2.0 ** generator.randint(4, 40) * magnitude
+            vector = [0.0] * 3
+            vector[axis] = major if face % 2 == 0 else -major
+            vector[sc_sel[0]] = sc_sel[1] * ratio * major * (1 + generator.choice((-1, 1)) * 2.0 ** -generator.uniform(4, 30))
+            vector[tc_sel[0]] = generator.uniform(-1, 1) * magnitude
+            cases.append((base[0:3] + [f32(c) for c in vector] + scaled_vector(random_direction(generator), -6, magnitude),
+                          state))
+
+    # Major components at the ends of the exponent range, up to k beyond its cap
+    for major_exponent in (1, 2, 27, 227, 251, 252, 253, 254):
+        tops = [major_exponent + offset for offset in (3, 4, 29, 30, 34) if major_exponent + offset < 255]
+        for top in tops + [254, 255]:
+            direction = [fp_word(generator, max(major_exponent - generator.randint(0, 4), 0)) for _ in range(3)]
+            direction[generator.randrange(3)] = fp_word(generator, major_exponent)
+            vector = [fp_word(generator, top)] + [fp_word(generator, max(top - generator.randint(1, 30), 0)) for _ in range(2)]
+            generator.shuffle(vector)
+            cases.append((direction + vector + [0, 0, 0], states[0]))
+    return cases
+
+
+def gen_setup_saturation():
+    generator = random.Random(20261224)
+    rows = []
+    internal = []
+    footprints = []
+    for words, state in saturation_requests(generator):
+        footprint = model.setup(words, state)
+        footprints.append(footprint)
+        rows.append([(8, w) for w in words] + state_fields(state) + descriptor_fields(footprint.descriptor()))
+        internal.append(internal_fields(footprint))
+    write_file("setup", "saturate.hex", rows, "tex_setup with saturating derivatives: request and state in, descriptor out")
+    write_file("setup", "saturate_internal.hex", internal, "tex_setup intermediates, same order as saturate.hex")
+    scales = sorted(set(k for f in footprints for k in f.scale))
+    clamped = sum(all(max(abs(f.du[i]), abs(f.dv[i])) == model.DERIV_MAX for i in (0, 1)) for f in footprints)
+    print("  saturate: scales k %d to %d (%d with k > 0), both vectors clamped %d, levels %s" % (
+        scales[0], scales[-1], sum(max(f.scale) > 0 for f in footprints), clamped,
+        sorted(set(f.level for f in footprints))))
 
 
 # SEAM STEP
@@ -549,6 +709,7 @@ def gen_accum(generator):
 def main():
     generator = random.Random(20261223)
     footprints = gen_setup(generator)
+    gen_setup_saturation()
     gen_seam_step(generator)
     gen_walker(generator, footprints)
     gen_addr(generator)

@@ -112,6 +112,172 @@ class SetupTest(unittest.TestCase):
             self.assertEqual((footprint.count, footprint.level), (1, 0))
 
 
+def exact(word_value):
+    component = model.decode(word_value)
+    if component.significand == 0 or component.nan:
+        return Fraction(0)
+    magnitude = Fraction(component.significand) * Fraction(2) ** (component.exponent - 150)
+    return -magnitude if component.sign else magnitude
+
+
+def true_derivatives(words, vector):
+    """du and dv of one derivative vector in 2^-24 of a face side, from the exact inputs."""
+    axis, face = model.major_face([model.decode(w) for w in words[0:3]])
+    _, sc_sel, tc_sel = model.FACE_TABLE[face]
+    direction = [exact(w) for w in words[0:3]]
+    derivative = [exact(w) for w in words[3 + 3 * vector:6 + 3 * vector]]
+    major = abs(direction[axis])
+    major_derivative = derivative[axis] if direction[axis] > 0 else -derivative[axis]
+    result = []
+    for axis_sign in (sc_sel, tc_sel):
+        coordinate = direction[axis_sign[0]] * axis_sign[1]
+        change = derivative[axis_sign[0]] * axis_sign[1]
+        result.append((change - coordinate / major * major_derivative) / (2 * major) * 2 ** 24)
+    return result
+
+
+def face_words(face, u, v, scale):
+    axis, sc_sel, tc_sel = model.FACE_TABLE[face]
+    direction = [0.0] * 3
+    direction[axis] = scale if face % 2 == 0 else -scale
+    direction[sc_sel[0]] = sc_sel[1] * (2 * u - 1) * scale
+    direction[tc_sel[0]] = tc_sel[1] * (2 * v - 1) * scale
+    return [word(c) for c in direction]
+
+
+# The specification's bound on du and dv, in units of 2^k. The face
+# coordinate is less than 1.51 units from sc / |ma|, which times an aligned
+# dma below 2^35 gives under 12,400 units of E and so under 49 units of d.
+# The reciprocal's own error and the floors add under 9 more.
+ERROR_UNITS = 64
+
+
+class SaturationTest(unittest.TestCase):
+
+    def setUp(self):
+        self.state = model.SamplerState()
+        self.state.write(model.ADDR_SIZE_LOG2, 12)
+        self.state.write(model.ADDR_LEVELS, 13)
+        self.state.write(model.ADDR_MAX_ANISO, 16)
+
+    def check_close(self, words, footprint, vector):
+        scale = footprint.scale[vector]
+        results = (footprint.du[vector], footprint.dv[vector])
+        for result, exact_value in zip(results, true_derivatives(words, vector)):
+            clamped = max(-model.DERIV_MAX, min(model.DERIV_MAX, exact_value))
+            self.assertLessEqual(abs(result - clamped), ERROR_UNITS << scale, (words, footprint))
+            if abs(clamped) > ERROR_UNITS << scale:
+                self.assertEqual(result < 0, clamped < 0, (words, footprint))
+
+    def test_sweep_grows_with_true_sign(self):
+        generator = random.Random(21)
+        scaled = 0
+        for face in range(6):
+            for trial in range(12):
+                scale = 2.0 ** generator.randint(-40, 40)
+                base = face_words(face, generator.random(), generator.random(), scale)
+                vector = [generator.uniform(-1, 1) for _ in range(3)]
+                if trial % 3 == 0:
+                    vector[generator.randrange(3)] = 0.0
+                for sign in (1, -1):
+                    before = (0, 0, 0)
+                    steps = sorted(generator.uniform(0, 40) for _ in range(20)) + list(range(41))
+                    for exponent in sorted(steps):
+                        derivative = [word(sign * c * scale * 2.0 ** exponent) for c in vector]
+                        words = base + derivative + [0, 0, 0]
+                        footprint = model.setup(words, self.state)
+                        self.check_close(words, footprint, 0)
+                        now = (abs(footprint.du[0]), abs(footprint.dv[0]), footprint.length[0])
+                        self.assertTrue(all(a >= b for a, b in zip(now, before)), (words, before, now))
+                        before = now
+                        scaled += footprint.scale[0] > 0
+        self.assertGreater(scaled, 3000)
+
+    def test_doubling_doubles_once_scaled(self):
+        generator = random.Random(22)
+        checked = 0
+        for trial in range(2000):
+            scale = 2.0 ** generator.randint(-60, 60)
+            base = face_words(generator.randrange(6), generator.random(), generator.random(), scale)
+            derivative = [generator.uniform(-1, 1) * scale * 2.0 ** generator.randint(4, 50) for _ in range(3)]
+            first = model.setup(base + [word(c) for c in derivative] + [0] * 3, self.state)
+            second = model.setup(base + [word(2 * c) for c in derivative] + [0] * 3, self.state)
+            if first.scale[0] == 0:
+                continue
+            self.assertEqual(second.scale[0], first.scale[0] + 1)
+            for a, b in ((first.du[0], second.du[0]), (first.dv[0], second.dv[0])):
+                self.assertEqual(b, max(-model.DERIV_MAX, min(model.DERIV_MAX, 2 * a)))
+            checked += 1
+        self.assertGreater(checked, 1000)
+
+    def test_infinite_component_is_the_limit(self):
+        generator = random.Random(23)
+        infinity = 0x7F800000
+        for face in range(6):
+            base = face_words(face, generator.uniform(0.1, 0.9), generator.uniform(0.1, 0.9),
+                              2.0 ** generator.randint(-30, 30))
+            for axis in range(3):
+                for sign in (0, 0x80000000):
+                    derivative = [0, 0, 0]
+                    derivative[axis] = infinity | sign
+                    limit = model.setup(base + derivative + [0] * 3, self.state)
+                    unit = [0.0] * 3
+                    unit[axis] = -1.0 if sign else 1.0
+                    exact_values = true_derivatives(base + [word(c) for c in unit] + [0] * 3, 0)
+                    for result, exact_value in zip((limit.du[0], limit.dv[0]), exact_values):
+                        expected = 0 if exact_value == 0 else (model.DERIV_MAX if exact_value > 0 else -model.DERIV_MAX)
+                        self.assertEqual(result, expected)
+                    for exponent in range(0, 120, 7):
+                        finite = [word(c * 2.0 ** exponent) for c in unit]
+                        footprint = model.setup(base + finite + [0] * 3, self.state)
+                        self.assertLessEqual(abs(footprint.du[0]), abs(limit.du[0]))
+                        self.assertLessEqual(abs(footprint.dv[0]), abs(limit.dv[0]))
+
+    def test_nearly_cancelling_terms(self):
+        generator = random.Random(24)
+        for face in range(6):
+            axis, sc_sel, _ = model.FACE_TABLE[face]
+            for trial in range(200):
+                scale = 2.0 ** generator.randint(-30, 30)
+                u = generator.choice((generator.uniform(0.0, 0.2), generator.uniform(0.8, 1.0)))
+                base = face_words(face, u, generator.random(), scale)
+                major = generator.choice((-1, 1)) * scale * 2.0 ** generator.uniform(4, 40)
+                derivative = [0.0] * 3
+                derivative[axis] = major if face % 2 == 0 else -major
+                nearly = 1 + generator.choice((-1, 1)) * 2.0 ** -generator.uniform(4, 30)
+                derivative[sc_sel[0]] = sc_sel[1] * (2 * u - 1) * major * nearly
+                words = base + [word(c) for c in derivative] + [0] * 3
+                self.check_close(words, model.setup(words, self.state), 0)
+
+    def test_both_vectors_saturated_give_the_coarsest_level(self):
+        generator = random.Random(25)
+        infinity = 0x7F800000
+        for lod_bias in (-2, 0, 15):
+            state = model.SamplerState()
+            state.write(model.ADDR_SIZE_LOG2, 12)
+            state.write(model.ADDR_LEVELS, 13)
+            state.write(model.ADDR_MAX_ANISO, 16)
+            state.write(model.ADDR_LOD_BIAS, lod_bias & 0xFFFFFFFF)
+            for face in range(6):
+                axis, sc_sel, tc_sel = model.FACE_TABLE[face]
+                scale = 2.0 ** generator.randint(-30, 30)
+                base = face_words(face, generator.uniform(0.1, 0.9), generator.uniform(0.1, 0.9), scale)
+                first = [0, 0, 0]
+                second = [0, 0, 0]
+                first[sc_sel[0]] = infinity
+                second[tc_sel[0]] = infinity | 0x80000000
+                vectors = [(first, second)]
+                for trial in range(20):
+                    size = scale * 2.0 ** generator.randint(30, 60)
+                    vectors.append(([word(generator.uniform(-1, 1) * size) for _ in range(3)],
+                                    [word(generator.uniform(-1, 1) * size) for _ in range(3)]))
+                for first, second in vectors:
+                    footprint = model.setup(base + first + second, state)
+                    self.assertGreaterEqual(footprint.length_minor, model.DERIV_MAX)
+                    self.assertEqual(footprint.level_unclamped, 12 + 2 + lod_bias)
+                    self.assertEqual(footprint.level, 12)
+
+
 class WalkTest(unittest.TestCase):
 
     def test_corner_clamp_is_path_dependent(self):

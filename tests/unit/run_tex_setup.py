@@ -214,19 +214,28 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # The first run keeps every footprint; the others reset in mid-traffic.
+    # The first run of each model file keeps every footprint; the others
+    # reset in mid-traffic. The model files also check du, dv and the
+    # lengths inside the unit.
     model_folder = os.path.join(ROOT, "tests", "cases", "unit", "setup")
     runs = [("model vectors, seed %d, no reset" % args.seed, model_folder, "setup.hex", args.seed, 10 ** 9)]
     for seed in (args.seed + 1, args.seed + 2):
         runs.append(("model vectors, seed %d" % seed, model_folder, "setup.hex", seed, 997))
+    runs.append(("saturating derivatives, seed %d, no reset" % args.seed, model_folder, "saturate.hex",
+                  args.seed, 10 ** 9))
+    runs.append(("saturating derivatives, seed %d" % (args.seed + 1), model_folder, "saturate.hex",
+                  args.seed + 1, 997))
     runs.append(("targeted vectors", args.build, "targeted.hex", args.seed, 10 ** 9))
     runs.append(("random vectors, seed %d" % args.seed, args.build, random_file, args.seed, 997))
     passed = 0
     failed = 0
     for name, folder, file_name, seed, reset_every in runs:
-        log = os.path.join(args.build, "%s_%d.log" % (os.path.splitext(file_name)[0], seed))
+        stem = os.path.splitext(file_name)[0]
+        log = os.path.join(args.build, "%s_%d.log" % (stem, seed))
         command = [binary, "+vectors=%s" % folder, "+file=%s" % file_name, "+seed=%d" % seed,
                    "+reset_every=%d" % reset_every]
+        if folder == model_folder:
+            command.append("+internal=%s_internal.hex" % stem)
         if args.corrupt >= 0:
             command.append("+corrupt=%d" % args.corrupt)
         status = run(command, log)

@@ -1,7 +1,8 @@
 // Unit testbench of tex_setup against the reference model's setup vectors, with gaps, stalls and holds.
 module tb_tex_setup;
 
-  localparam WIDTH = 468;
+  localparam WIDTH          = 468;
+  localparam INTERNAL_WIDTH = 228;
 
   reg         clk;
   reg         rst_n;
@@ -68,12 +69,15 @@ module tb_tex_setup;
 
   // VECTORS
   reg [WIDTH-1:0] vector [$];
+  reg [WIDTH-1:0] internal_vector [$];
+  reg [WIDTH-1:0] loaded [$];
   string          folder;
   string          file_name;
+  string          internal_name;
   integer         seed;
   integer         corrupt;
 
-  task automatic read_vectors(input string path);
+  task automatic read_vectors(input string path, input integer width);
     integer         handle;
     string          line;
     string          digits;
@@ -90,9 +94,9 @@ module tb_tex_setup;
         if (line[position] != "_" && line[position] != "\n" && line[position] != "\r" && line[position] != " ")
           digits = {digits, line.substr(position, position)};
       if (digits.len() == 0) continue;
-      if (digits.len() != WIDTH / 4) $fatal(1, "%s: line %0d has %0d digits, expected %0d", path, count + 1, digits.len(), WIDTH / 4);
+      if (digits.len() != width / 4) $fatal(1, "%s: line %0d has %0d digits, expected %0d", path, count + 1, digits.len(), width / 4);
       if ($sscanf(digits, "%h", value) != 1) $fatal(1, "%s: unparsed line %0d", path, count + 1);
-      vector.push_back(value);
+      loaded.push_back(value);
       count = count + 1;
     end
     $fclose(handle);
@@ -111,6 +115,19 @@ module tb_tex_setup;
 
   function automatic [155:0] field_result(input reg [WIDTH-1:0] value);
     field_result = value[155:0];
+  endfunction
+
+  // Fields of an intermediate vector: face, u, v, du x, dv x, du y, dv y,
+  // length x, length y, count, level. Derivatives are turned into the
+  // RTL's {sign, magnitude}.
+  function automatic [26:0] sign_magnitude(input reg [26:0] value);
+    sign_magnitude = value[26] ? {1'b1, 26'd0 - value[25:0]} : value;
+  endfunction
+
+  function automatic [161:0] field_internal(input reg [WIDTH-1:0] value);
+    field_internal = {sign_magnitude(value[182:156]), sign_magnitude(value[154:128]),
+                      sign_magnitude(value[126:100]), sign_magnitude(value[98:72]),
+                      value[70:44], value[42:16]};
   endfunction
 
   // CLOCK AND RESET
@@ -149,6 +166,36 @@ module tb_tex_setup;
         end
         void'(expected.pop_front());
         checked = checked + 1;
+      end
+    end
+  end
+
+  // FACE-SPACE DERIVATIVES AND LENGTHS
+  // Checked where stage 14 loads, after the derivative scale, because a
+  // clamped level or step can hide a wrong du or dv.
+  reg [161:0] internal_expected [$];
+  integer     internal_checked;
+
+  wire [161:0] internal_observed = {
+    dut.s13_du_x[26], dut.du_x, dut.derivative_x[26], dut.dv_x,
+    dut.s13_du_y[26], dut.du_y, dut.derivative_y[26], dut.dv_y,
+    dut.length_sum_x[29:3], dut.length_sum_y[29:3]};
+
+  initial internal_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && internal_name != "" && dut.stage_valid[14] && !dut.stall) begin
+      if (internal_expected.size() == 0) begin
+        $error("stage 14 loaded without a request");
+        errors = errors + 1;
+      end else begin
+        if (internal_observed !== internal_expected[0]) begin
+          errors = errors + 1;
+          if (errors <= 10)
+            $display("MISMATCH derivatives of footprint %0d at cycle %0d: got %h, expected %h", internal_checked, cycle, internal_observed, internal_expected[0]);
+        end
+        void'(internal_expected.pop_front());
+        internal_checked = internal_checked + 1;
       end
     end
   end
@@ -331,6 +378,7 @@ module tb_tex_setup;
     end
     dropped = dropped + expected.size();
     expected.delete();
+    internal_expected.delete();
     hold = 1'b0;
     rst_n = 1'b1;
     resets = resets + 1;
@@ -343,6 +391,7 @@ module tb_tex_setup;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = -1;
     if (!$value$plusargs("reset_every=%d", reset_every)) reset_every = 997;
+    if (!$value$plusargs("internal=%s", internal_name)) internal_name = "";
     resets = 0;
     dropped = 0;
     void'($urandom(seed));
@@ -350,7 +399,15 @@ module tb_tex_setup;
       $dumpfile("tb_tex_setup.vcd");
       $dumpvars(0, tb_tex_setup);
     end
-    read_vectors({folder, "/", file_name});
+    read_vectors({folder, "/", file_name}, WIDTH);
+    vector = loaded;
+    loaded.delete();
+    if (internal_name != "") begin
+      read_vectors({folder, "/", internal_name}, INTERNAL_WIDTH);
+      internal_vector = loaded;
+      loaded.delete();
+      if (internal_vector.size() != vector.size()) $fatal(1, "%s has %0d vectors, %s has %0d", internal_name, internal_vector.size(), file_name, vector.size());
+    end
 
     rst_n = 1'b0;
     req_valid = 1'b0;
@@ -380,6 +437,7 @@ module tb_tex_setup;
       gap = ($urandom % 4 == 0) ? $urandom % 5 : 0;
       repeat (gap) @(negedge clk);
       expected.push_back(field_result(value));
+      if (internal_name != "") internal_expected.push_back(field_internal(internal_vector[index]));
       send(value);
     end
 
@@ -391,10 +449,11 @@ module tb_tex_setup;
     @(negedge clk);
     if (expected.size() != 0) $fatal(1, "tex_setup: %0d footprints never came out", expected.size());
     if (busy) $fatal(1, "tex_setup: busy after the last footprint");
+    if (internal_expected.size() != 0) $fatal(1, "tex_setup: %0d footprints never reached stage 14", internal_expected.size());
     if (errors != 0) $fatal(1, "tex_setup: %0d errors in %0d footprints", errors, checked);
     $display("tex_setup: %0d requests two cycles after the one before, %0d stalled cycles, %0d cycles held while busy, %0d resets dropping %0d footprints",
              back_to_back, stall_cycles, hold_cycles, resets, dropped);
-    $display("PASS tex_setup: %0d footprints in %0d cycles", checked, cycle);
+    $display("PASS tex_setup: %0d footprints in %0d cycles, derivatives checked on %0d", checked, cycle, internal_checked);
     $finish;
   end
 
