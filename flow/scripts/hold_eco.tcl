@@ -5,8 +5,6 @@
 # repaired here once more, on the extracted wires, and only the nets that
 # the repair touched are routed again. This runs before the fill cells go in.
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
 set eco_reports $::env(REPORTS_DIR)/5_3_hold_eco.rpt
 set eco_spef $::env(RESULTS_DIR)/5_3_hold_eco.spef
 set report [open $eco_reports w]
@@ -35,7 +33,12 @@ proc report_corners {report label} {
   flush $report
 }
 
+# The port delays count from the registers' mean clock arrival, so the
+# constraints are read again once the wires are extracted, as the sign-off
+# reads them.
 extract_for_corners $eco_spef
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
 report_corners $report before
 
 # Cells and places before the repair
