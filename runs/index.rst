@@ -135,3 +135,33 @@ the sign-off's). The picture ``layout.png`` is of run 08, written by
      - 0
      - 14,855 (56,525 placed cells)
      - 05
+   * - 09
+     - run 08 from a clean checkout by one ``make signoff`` (on 4582755)
+     - whole sign-off, PASS; own checks pass
+     - +36.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 14,905 (flow)
+     - 06
+   * - 10
+     - hold repair on the routed layout (on fa4927d)
+     - sign-off subset
+     - +36.2
+     - 0
+     - +10.9
+     - 0
+     - 0 router
+     - not kept
+     - 06
+   * - 11
+     - derivative scale in setup, constraints read after extraction (on 818a67b)
+     - sign-off subset
+     - +37.4
+     - 0
+     - +9.1
+     - 0
+     - 0 router
+     - 15,027 (flow)
+     - 06
