@@ -112,10 +112,132 @@ With edge ``n`` the data handshake of a write to a state register or to
 - after ``rst_core_n`` alone, with a request presented throughout, the
   first request transfer is at the eighth edge after the pin rises;
 - after both resets released together, a write presented at once is
-  taken no earlier than the twelfth edge.
+  taken no earlier than the twelfth edge;
+- after ``rst_cfg_n`` alone, with edge 0 the first ``clk_cfg`` edge at
+  which the pin is high again (amravati-tex interface, Configuration reset
+  alone), ``req_ready`` is low at edges 6 to 9.
 
 A ``rst_cfg_n`` falling at or before ``n + 3`` may stop the write before
 it reaches the core, so the first two checks are dropped for that write.
+
+Where the copy edge ``c`` after ``rst_cfg_n`` alone can be found from
+the ports, the bench also checks that ``req_ready`` stays low up to
+``c + 1`` and is high at ``c + 2``. That needs ``res_ready`` held high and
+no write outstanding when the pin falls, and then ``c`` is the edge of the
+last result of the footprints accepted before edge 6, or edge 8 if that
+comes earlier. A case can also require a footprint to be presented at ``c + 2``,
+so that one is taken at the first edge that ``req_ready`` allows.
+
+We saw these checks fail on two copies of the RTL. With the release
+reaching the update sequence one edge late, ``req_ready`` was high at edge
+6 and the footprint taken there returned the old state. With ``req_ready``
+raised one edge late after every copy, it was low at ``c + 2``, and the
+first request after a core reset came at the ninth edge.
+
+Miss queue depth
+~~~~~~~~~~~~~~~~
+
+A miss stalls the walker once ``MISS_QUEUE_DEPTH`` probes are in flight
+(amravati-tex specification, Cache and fills). ``test=cache`` checks both
+sides of that rule at the design's own depth D, with the L1 model holding
+every fill back after an invalidate. The lines requested are counted once
+no request has come for 200 cycles.
+
+- D - 1 isotropic footprints on one line A, then one on a line B. The
+  first allocates A and the others find it pending, so they take queue
+  entries and request nothing. B still finds a free entry, so exactly 2
+  lines are requested.
+- D footprints on A, then one on B. The queue is full and B waits, so
+  exactly 1 line is requested.
+- Each of the four strided 16:1 footprints misses one new line a probe and
+  requests exactly min(16, D) lines.
+
+The generator reads D from the parameter that ``amravati_tex`` passes to
+``tex_cache`` in the RTL source, so the depth is set in one place. The
+bench cannot read it itself, because it sees only the ports and the
+gate-level runs use a flat netlist that has no parameters. Case files
+generated for another depth fail these checks.
+
+We saw the checks fail on two copies of the RTL. With the queue reporting
+itself full one probe early, every strided footprint requested 7 lines and
+the D - 1 case 1 line. With ``MISS_QUEUE_DEPTH`` set to 12 and the case
+files left at 8, the strided footprints requested 12 lines and the D case
+2 lines. After regenerating, the second copy passed with 12 and 1.
+
+Derivative sweep
+~~~~~~~~~~~~~~~~
+
+``test=special`` ends with one sweep on each face. One derivative vector
+(x on even faces, y on odd ones) grows from 2^0 to 2^40 times ``|ma|`` in
+powers of two, and then becomes +infinity and -infinity in each of its
+nonzero components. The other vector stays fixed at about a third of
+``|ma|``. The centre lies 0.8 of the way from the middle of the face to a
+u edge (even faces) or a v edge (odd faces), and the swept vector's
+in-face component has the sign of its major-axis component times the
+centre's offset. In exact arithmetic the swept vector is the major axis
+from the first point on, so N can only grow and the level, which the fixed
+vector sets, stays the same. Where the aligned components are limited,
+the two terms of the face-space derivative then nearly cancel, which is
+the case in which a saturated derivative loses the most size.
+
+The bench observes N and the level at the ports. For each point it
+invalidates the cache and sends the footprint once. Every line that
+appears on ``fill_req_addr`` must lie in the range of one level L above
+one face's base (``LO(L)`` to ``LO(L + 1) - 1`` lines), which gives the
+level. It then sends the footprint twice more, with every tap hitting and
+no back-pressure. The two results are max(N, 2) cycles apart on
+``res_valid``, because the walker takes N cycles a footprint and setup
+accepts one every second cycle. The bench checks
+
+- every result bit for bit against the model, as in every run;
+- the level and max(N, 2) against the model's values;
+- that neither the level nor max(N, 2) falls below its largest earlier
+  value in the sweep.
+
+Only the first fall of each sweep is an error, and a ``NOTE`` line counts
+the rest. The generator takes the expected results, N and the level from
+the model each time it runs, so a change of the setup rules reaches the
+case file when it is regenerated.
+
+On the RTL and model before setup scaled each derivative vector as a
+whole, every sweep failed. The probe count rose to 12 to 16 cycles a
+footprint at 2^3 or 2^4 times ``|ma|`` and fell to between 6 and 10 cycles
+from the next point on, both infinities included, while results, levels
+and N still matched the model. The first error was ``sweep 0 at 2^4 |ma|:
+probe count fell to 7 cycles per footprint from 14 at 2^3 |ma|``. With
+the scale, N reaches 16 at 2^4 times ``|ma|`` and stays there in all six
+sweeps, and the level stays at 1.
+
+We saw the other checks of the sweep fail on bad inputs. Copies of the
+case file with a wrong expected level and N at one point, with the fixed
+vector made 16 times shorter from 2^20 on, with the invalidate left out
+at one point, with an invalidate between the first pass and the repeats,
+and with the face bases moved gave, in turn, the level and N mismatches,
+"mip level fell to 0 from 1", "0 lines requested after the invalidate",
+"the repeated footprints missed" and lines of no single level.
+
+Reciprocal divisors
+~~~~~~~~~~~~~~~~~~~
+
+``test=special`` also sends one footprint for each major significand
+``Mm`` at which ``(2^47 - 1) / Mm`` lies within ``128 / Mm`` of an
+integer (249 significands), on 4096-texel faces at level 0. The generator
+picks each footprint so that the model's result changes when ``R`` is one
+step closer to that integer. These divisors leave a remainder near 0 or
+near ``Mm``, where a restoring divider's last digits go wrong first. With
+the third divider stage's trial remainder bit 2 forced high in a copy of
+the RTL, four of these footprints returned wrong results.
+
+Reference counts after hits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the fully referenced set is built in each of the 16 sets,
+``test=cache`` fills four lines of that set and hits each of them again
+with nothing else in flight, then invalidates. Every count must be back at
+zero, so the held check still finds exactly four ways. A count that
+missed the increment of a lone hit wraps at the read and keeps its way
+referenced. In a copy of the RTL with that fault in one way, the held
+check counted 3 lines.
 
 
 Texture convention
@@ -143,8 +265,9 @@ Case files
 ----------
 
 ``tests/gen_cases.py`` writes every case file at the top of
-``tests/cases/`` and must be run again after a change of the model. The first line of each file says
-that it is generated. A header word (``414d5458``), the format version and
+``tests/cases/`` and must be run again after a change of the model or of
+``MISS_QUEUE_DEPTH`` in the top. The first line of each file says that it
+is generated. A header word (``414d5458``), the format version and
 the word count follow, then one operation a line: a word with the
 operation in bits 7:0 and its argument count in bits 15:8, then the
 arguments. Register writes carry the raw value written, out-of-range
@@ -161,13 +284,17 @@ change (A) and after it (B). The bench decides at the transfer which one
 applies:
 
 - For a write, the cycle rule above decides.
-- For a configuration reset, a footprint accepted before the pin falls
-  must give A, and one accepted after ``STATUS.UPDATE_BUSY`` reads 0 must
-  give B. In between either is allowed, but once one footprint of the
-  change has given B no later one may give A. A result that matches
-  neither, such as one that mixes two states, fails.
+- For a configuration reset alone, a footprint transferred up to edge 5
+  after the release, while the pin is low included, must give A, and one
+  transferred later must give B.
 - After both resets together, every footprint accepted after the pins
   fell must give the reset state.
+
+A result that matches neither, such as one that mixes two states, fails.
+A write whose data a configuration reset stops (the pin falls at or before
+``n + 3``) is the one case left where the bench accepts either state for
+the write's footprints, and once one has given B no later one may give A.
+No case file has footprints in that window.
 
 A core reset alone changes no state. Footprints accepted and not returned
 when ``rst_core_n`` falls are removed from the checker, because the reset
@@ -203,8 +330,9 @@ Runs
 
 The bench entry of ``design.json`` lists the runs. Each is named after its
 plusargs. Results and times are those of the sign-off command's bench
-check (``signoff run signoff/amravati_tex.toml --only design,bench``),
-which passed all 16 of its items, the wall time of each run on one core.
+check on this revision (``signoff run signoff/amravati_tex.toml --only
+design,bench,coverage,mutants -j 2``), with the wall time of each run on
+one core. It passed all 16 of its items.
 
 .. list-table::
    :header-rows: 1
@@ -219,39 +347,40 @@ which passed all 16 of its items, the wall time of each run on one core.
        then 240 more with every tap hitting and no back-pressure, giving
        ``seam_probes_per_cycle``. The power activity run.
      - pass
-     - 0.13
+     - 0.11
    * - ``test=iso,seed=1``
      - 64 isotropic footprints, then 384 more with every tap hitting,
        giving ``iso_cycles_per_footprint``.
      - pass
-     - 0.06
+     - 0.04
    * - ``test=random,seed=1``
      - Six random samplers (out-of-range values included), face-based and
        raw FP32 footprints with misses, random latency, beat gaps and
        back-pressure on every channel, and state writes with footprints
        in flight.
      - pass
-     - 0.20
+     - 0.18
    * - ``test=random,seed=2``
      - The same case file under other timing.
      - pass
-     - 0.16
+     - 0.13
    * - ``test=seams,seed=1``
      - The 12 cube edges and 8 corners, one ULP either side, quads at every
        face edge, corner crossings in the first half, the second half and
        both halves of the walk, and 16:1 footprints across each of the 24
        edges in both directions.
      - pass
-     - 0.14
+     - 0.15
    * - ``test=special,seed=1``
      - NaN, infinities, denormals, signed zeros, the zero direction, zero,
        tiny and huge derivatives at every exponent, every exponent
        distance between the major and the other components, major-axis
        derivatives at the alignment limit, every probe count, 4096-texel
        faces at level 0 (the weights show the low bits of the face
-       coordinates), and every field at its limits.
+       coordinates), every field at its limits, the reciprocal divisors
+       and the derivative sweep on each face.
      - pass
-     - 1.41
+     - 3.24
    * - ``test=registers,seed=1``
      - Reset values, 0 and out-of-range values of every field with their
        clamped effect on footprints, byte strobes, unmapped addresses
@@ -259,54 +388,62 @@ which passed all 16 of its items, the wall time of each run on one core.
        order, a read and a write in one cycle, writes with footprints in
        flight, and a footprint right after ``rst_cfg_n``.
      - pass
-     - 0.23
+     - 0.20
    * - ``test=resets,seed=1``
      - Each reset alone and both together at a handshake of every port of
        its domain, from a random state with traffic in flight, with a
        footprint and a register read in the first cycle after. A core
        reset while a write waits for its sequence, a core reset with fills
-       held back, resets with the footprint FIFO full, and a write in the
-       first cycle after each reset.
+       held back, resets with the footprint FIFO full, a write in the
+       first cycle after each reset, and six configuration resets alone
+       with footprints presented across the release and one taken at the
+       first edge after the copy.
      - pass
-     - 0.30
+     - 0.37
    * - ``test=resets,seed=2``
      - The same case file with other reset points.
      - pass
-     - 0.30
+     - 0.39
    * - ``test=update,seed=1``
      - The update sequence timed, each reset in each of the 25 edges after a
        write's data handshake with the register and a footprint checked
        after, 40 writes racing a continuous request stream, and the
        stale-completion case three times.
      - pass
-     - 0.46
+     - 0.38
    * - ``test=invalidate,seed=1``
      - Three rounds of filling 16 footprints, rendering the texture again,
        stale hits returning the old texels, invalidating, and the new
        texels returned.
      - pass
-     - 0.08
+     - 0.07
    * - ``test=cache,seed=1``
      - Strided 16:1 footprints (2- and 4-tile steps along x, y and the
-       diagonal) with fills held back, a fully referenced set in every tag
-       bank and set, probes of four misses against nearly full fill FIFOs,
-       and back-to-back multi-line fills under hits.
+       diagonal) with fills held back, the miss stall below and at the
+       queue depth, lines hit alone and then a fully referenced set in
+       every tag bank and set, probes of four misses against nearly full
+       fill FIFOs, and back-to-back multi-line fills under hits.
      - pass
-     - 0.38
+     - 0.36
 
-The runs take about 4 s together on the RTL.
+The runs take about 6 s together on the RTL. They give the same verdicts
+in the simulator (the ``SIMULATE`` command of the tools' make include).
 
 Gate level
 ~~~~~~~~~~
 
 The sign-off command's gate-level check (``--only gatesim``) ran all
 twelve runs on the synthesized netlist from three random start states and
-from all ones, and every run passed (203 s for the 48 runs). The final
-netlist was not checked, because no routed database exists yet, so that
-item of the check fails for now.
+from all ones, and every run passed (203 s for the 48 runs). That was
+before the miss stall cases, the lines hit alone, the reciprocal divisors,
+the derivative sweep and the timed configuration releases were added,
+which have not been run at gate level.
 
 Figures
 -------
+
+The values are those of the bench check named under Runs, on this
+revision at ``MISS_QUEUE_DEPTH`` 8.
 
 .. list-table::
    :header-rows: 1
@@ -324,27 +461,28 @@ Figures
      - ``test=iso,seed=1``: cycles from the first to the K-th measured
        result over K - 1, K = 384
    * - ``workload_from_ns``, ``workload_to_ns``
-     - 1440.5, 5264.5
+     - 1591.5, 5415.5
      - ``test=workload,seed=1``: the measured window, for the power
        activity
    * - ``fill_probes_per_cycle``
-     - 0.7671
+     - 0.7354
      - ``test=cache,seed=1``: probes over cycles while multi-line fills
        arrive back to back under hits
    * - ``stride2_x_lines_in_flight`` and the three other stride figures
-     - 16
+     - 8
      - ``test=cache,seed=1``: lines requested by a 16-probe strided
-       footprint before the first fill returns (the miss queue holds 16
-       probes)
+       footprint before the first fill returns, one a probe, so the miss
+       queue's 8 probes set it
    * - ``quad_corner_lines_in_flight``
      - 16
      - ``test=cache,seed=1``: lines requested by 14 four-miss probes
-       before the first fill returns
+       before the first fill returns. Four probes are granted, and the
+       fill FIFOs' room for 16 lines sets it, not the queue
 
 The fully referenced set gives exactly 4 lines in flight in each of the
-16 sets, as a ``NOTE`` line. The locked goals need
-``seam_probes_per_cycle`` of at least 1.0 and ``iso_cycles_per_footprint``
-of at most 2.0.
+16 sets, and the miss stall cases 2 and 1 lines, as ``NOTE`` lines. The
+locked goals need ``seam_probes_per_cycle`` of at least 1.0 and
+``iso_cycles_per_footprint`` of at most 2.0.
 
 
 Design review coverage
@@ -377,8 +515,10 @@ bench's.
      - high
      - ``test=resets`` (non-default state, each reset alone at its
        minimum, a footprint in the first cycle, the first transfer at the
-       eighth edge) and ``test=update`` (each reset in each cycle of the
-       update sequence).
+       eighth edge after a core reset and at two edges after the copy
+       after a configuration reset, the state of each footprint by its
+       edge) and ``test=update`` (each reset in each cycle of the update
+       sequence).
    * - 4
      - high
      - ``test=seams``: corner crossings in the first half, the second half
@@ -393,10 +533,10 @@ bench's.
      - ``test=seams``: the 12 edges and 8 corners, one ULP either side.
    * - 7
      - medium
-     - ``test=cache``: eight lines of one set with fills held, in each of
-       the 16 sets (exactly four fill requests), then repeated passes that
-       lock if a reference leaked, and probes of four misses against
-       nearly full fill FIFOs.
+     - ``test=cache``: four lines of a set filled and hit alone, then eight
+       lines of that set with fills held, in each of the 16 sets (exactly
+       four fill requests), then repeated passes that lock if a reference
+       leaked, and probes of four misses against nearly full fill FIFOs.
    * - 8
      - medium
      - ``test=cache``: back-to-back multi-line fills under hits, with
@@ -407,7 +547,8 @@ bench's.
    * - 10
      - low
      - ``test=cache``: strided footprints of 2- and 4-tile steps, with the
-       lines in flight counted and required to reach 16.
+       lines in flight counted and required to equal the queue depth (8),
+       and the miss stall below and at that depth.
    * - 11
      - low
      - ``test=seams``: quads at every face edge.
@@ -463,9 +604,9 @@ would fail on the same fault in the RTL.
 Coverage
 --------
 
-The sign-off command's coverage check (``--only coverage``) passes with
-1029 of 1030 lines and 574 of 578 branches of the RTL reached by the
-twelve runs. The line and branch not reached are the edge table's
+The sign-off command's coverage check, in the run named under Runs,
+passed with 1054 of 1055 lines and 586 of 590 branches of the RTL reached
+by the twelve runs. The line and branch not reached are the edge table's
 default for the face codes 6 and 7, which no input produces, and three
 arms of the round-robin way search in the tags, which need one of the
 other three ways of a set to be the only one free.
@@ -474,45 +615,86 @@ other three ways of a set to be the only one free.
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run
-signoff/amravati_tex.toml --only mutants``) passes. Of the 30 mutants
-drawn over all modules 27 are caught, 2 are proved equivalent and 3
-survive, and of the 20 in control logic 18 are caught and 2 survive.
-Earlier survivors were answered with cases: the fully referenced set in
-all 16 sets (a tag line counted in every set), and the exact
-update-sequence timing, the alignment sweep and the 4096-texel precision
-section.
+The last whole sign-off's mutant check (``signoff run
+signoff/amravati_tex.toml``) passed. Of the 30 mutants drawn over all
+modules 27 were caught and 2 proved equivalent, and of the 20 in control
+logic 17 were caught. Earlier survivors were answered with cases: the
+fully referenced set in all 16 sets (a tag line counted in every set), and
+the exact update-sequence timing, the alignment sweep and the 4096-texel
+precision section.
 
-These survivors remain. Each was met with a case, and each is believed
-to change no result, judged from the mutant's text alone and not proved:
+It left six survivors, answered as below. Each caught mutant was first
+applied to a copy of the RTL: it passed every run with the case files
+before this revision and failed the run named with the new ones. The
+mutant check in the run named under Runs then passed with 29 of 30
+mutants over all modules caught (2 others proved equivalent) and 18 of 20
+in control logic. It caught the two as named, and the three that we find
+equivalent survived.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - mutant
-     - why no case catches it
-   * - ``settle + 1`` of the update sequence's two-bit settle counter
-       with bit 1 inverted
-     - The counter then runs 0, 3, 2 instead of 0, 1, 2, which reaches 2
-       in as many steps. The ``B`` and ``req_ready`` timing checks see no
-       change.
-   * - ``distance >= 12`` as ``>= 13`` in an alignment of setup
-     - A shift of exactly 12 saturates anyway, since a significand of at
-       least 2^23 shifted by 12 exceeds 2^35 - 1. The model shows that a
-       wrapped value there would change 9 results of ``test=special``.
-   * - bit 2 of a partial remainder stuck at 1 in a divider stage of
-       setup
-     - Not found by every probe count over many step lengths, nor by
-       4096-texel faces. It stays listed as a weakness.
-   * - the crossbar data register's clock gate enabled whenever out of
-       reset
-     - It loads data that nothing reads without its valid, so only power
-       changes.
-   * - the walker FIFO's second entry's clock gate not opened in reset
-     - Resets with the footprint FIFO full pass, so the entry's reset
-       appears to hold data only.
-
+     - outcome
+   * - ``tex_cfg_update``: bit 1 of ``settle`` inverted in
+       ``settle + 2'd1``
+     - Equivalent. ``settle`` is set to 0 at the edge that enters
+       ``HOLD``, from ``IDLE`` or from ``FINISH``, and at reset. In
+       ``HOLD`` it counts while it is not 2, as 0, 1, 2 and then holds.
+       The mutant gives 0, 3, 2 and then holds, because 3 with bit 1
+       inverted is 1 and 1 + 1 = 2. Its only reader is ``copy``, which
+       tests ``settle == 2``, and that is true from the third ``HOLD``
+       cycle on in both. No other value of ``settle`` is reached.
+   * - ``tex_setup``: ``distance[8:0] >= 9'd12`` as ``>= 9'd13`` in
+       ``select[2].above`` (the x derivative's ``dsc``)
+     - Gone. The compare was removed when setup began to scale each
+       derivative vector, and the draw put a mutant of the accumulator's
+       divider in its place, which ``test=iso`` catches. In the RTL before
+       that change it was equivalent: the two differ only at a distance of
+       exactly 12, where ``above`` gives the shift code 12 and the mutant
+       takes ``distance[5:0]``, which is also 12, and the aligner
+       saturates on code 12 either way.
+   * - ``tex_setup_divide``: bit 2 of ``first`` stuck at 1 in
+       ``first_three`` of the third divider (``u_divide_third``)
+     - Caught by ``test=special``, Reciprocal divisors. The trial
+       difference is 4 too high when bit 0 of the remainder is 0, and R
+       comes out one too large for four significands (9318849, 9831833,
+       11274987 and 12482275), each of whose quotient lies within 119 / Mm
+       below an integer. Four results differed.
+   * - ``tex_crossbar``: the data register's gate enable
+       ``in_valid | ~rst_n`` as ``in_valid | rst_n``
+     - Equivalent. ``valid_q`` still follows ``in_valid``, and at every
+       edge where ``in_valid`` is 1 both load the same ``selected`` word,
+       so in every cycle where ``valid_q`` is 1 the data registers agree.
+       They differ only in cycles with ``valid_q`` at 0 and in reset. The
+       filter loads them only when ``valid_q`` is 1 or in reset, and what
+       it loads in reset reaches only data registers of the filter and
+       the accumulator, each of which is loaded again with valid data
+       before its valid bit lets the next stage use it. ``partial`` is
+       cleared in reset, the result queue entries are written before
+       ``queue_count`` lets them be read, and ``head_data`` is cleared in
+       reset. So ``res_rgba`` and every other output are the same in
+       every cycle.
+   * - ``tex_tags``: ``give`` stuck at 1 in ``take & ~give`` of way 2 of
+       tag bank 0, set 3
+     - Caught by ``test=cache``, Reference counts after hits. A hit on
+       that line with no read of it in the same cycle leaves the count
+       unchanged, the read then wraps it to all ones, and the way is never
+       free again. The held check counted 3 lines in that set.
+   * - ``tex_walker``: ``~rst_n`` stuck at 0 in the enable of footprint
+       FIFO entry 1
+     - Equivalent. The entry has no reset and loses only its loads in
+       reset. After reset ``fifo_used`` and both pointers are 0, and a
+       push writes the entry that ``write_pointer`` names, which equals
+       ``read_pointer`` whenever the FIFO is empty. Entry 1 is read as
+       the head only while ``read_pointer`` is 1 and as the source of a
+       load only when it holds a footprint (``load_idle`` with
+       ``fifo_used`` not 0, ``load_next`` with ``fifo_used`` at 2), and
+       the loop, skid and output registers are loaded only on those loads
+       or while a footprint walks. So entry 1 is written after reset
+       before anything that reaches an output reads it. At the first
+       reset edge both designs read its old value.
 
 Not covered
 -----------
@@ -520,12 +702,17 @@ Not covered
 - Scan shift and capture and the clock gates' test enable are outside
   the bench, which holds ``scan_en`` and ``scan_mode`` low.
 - The probe rate during back-to-back fills is recorded, not bounded.
-- The stride figures assume the planned miss-queue depth of 16. A build
-  with a smaller ``MISS_QUEUE_DEPTH`` needs the generator's
-  ``QUEUE_DEPTH`` set to match.
-- After a configuration reset alone, the bench allows either state until
-  ``STATUS.UPDATE_BUSY`` reads 0, because the interface notes give no
-  cycle count for that release.
+- N of 1 and 2 both give results 2 cycles apart, so the sweep cannot see
+  N fall from 2 to 1. N stays at 2 or above in every sweep.
+- The miss stall is checked for any depth below 16. At 16 and above the
+  strided footprints no longer reach the queue's limit, and only the
+  D - 1 and D cases show it.
+- The copy edge after a configuration reset alone is checked only with
+  ``res_ready`` held high and no write outstanding (the six cases of
+  ``test=resets`` that are made for it). Elsewhere the bench checks
+  ``req_ready`` low at edges 6 to 9 and the state of each footprint by
+  its edge. ``STATUS.UPDATE_BUSY`` after that release is only polled, not
+  timed.
 
 
 Unit benches and the reset check
