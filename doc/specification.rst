@@ -581,6 +581,10 @@ The die is 194.022 x 130.14 um (25,250 um2). From RTL freeze on the
 specification limits the die to at most 25,300 um2, so this outline stays
 fixed and later changes must fit it.
 
+The derivative scale in setup, added after the freeze, brought synthesis to
+50,956 cells and 13,350.5 um2 of cells and banks (run 11), which starts
+the fixed core at 54.4%.
+
 The banks stand in one row along the north edge, flush with the core's
 edges, because a row piece under 14 um beside a macro gets no tap. The row
 is four mirrored pairs (MY left of R0), each sharing one pin channel:

@@ -1,16 +1,18 @@
 Runs
 ====
 
-Every layout run that decided something, oldest first. Runs 01 to 08 are
+Every layout run that decided something, oldest first. Runs 01 to 12 are
 of 2026-12-24, each with the flow changes of its record on the commit
 named. Slack is setup at SS and hold at FF in ps, from the sign-off
 command where it ran and from the flow's own final report otherwise; TNS
 is in ps. Overflow is that of global routing once its extra iterations
 end. DRC counts the router's markers and, where the sign-off ran it, the
-deck's. Area is cells plus banks, from the flow's final report (run 08:
-the sign-off's). The picture ``layout.png`` is of run 08, written by
-``make runs-picture``; ``signoff.csv`` was written by the sign-off's
-``--record`` on run 08.
+deck's. Area is cells plus banks, from the flow's final report, or the
+sign-off's where it is marked so or where the whole sign-off ran. The
+pictures ``layout.png``, ``placement_units.png`` and ``clock_tree.png``
+are of run 12, written by ``make runs-picture``; ``signoff.csv`` was
+written by the sign-off's ``--record`` on run 08, and run 12's figures
+stayed within its 2%.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ the sign-off's). The picture ``layout.png`` is of run 08, written by
      - +2.9
      - 0
      - 0
-     - 14,855 (56,525 placed cells)
+     - 14,855 (56,525 placed cells, sign-off)
      - 05
    * - 09
      - run 08 from a clean checkout by one ``make signoff`` (on 4582755)
@@ -165,3 +167,13 @@ the sign-off's). The picture ``layout.png`` is of run 08, written by
      - 0 router
      - 15,027 (flow)
      - 06
+   * - 12
+     - derivative scale, hold repair on the routed layout, new bench checks, from a clean checkout by one ``make signoff`` (on db3244f)
+     - whole sign-off, PASS; own checks pass
+     - +37.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,977 (57,793 placed cells, sign-off)
+     - 07
