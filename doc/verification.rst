@@ -329,10 +329,11 @@ Runs
 ----
 
 The bench entry of ``design.json`` lists the runs. Each is named after its
-plusargs. Results and times are those of the sign-off command's bench
-check on this revision (``signoff run signoff/amravati_tex.toml --only
-design,bench,coverage,mutants -j 2``), with the wall time of each run on
-one core. It passed all 16 of its items.
+plusargs. Results are those of the whole sign-off of run 12 (``make
+signoff`` on commit db3244f), whose bench check passed all 16 of its
+items. The times are the wall time of each run on one core, from a bench
+check on the same RTL and case files (``signoff run
+signoff/amravati_tex.toml --only design,bench,coverage,mutants -j 2``).
 
 .. list-table::
    :header-rows: 1
@@ -432,18 +433,16 @@ in the simulator (the ``SIMULATE`` command of the tools' make include).
 Gate level
 ~~~~~~~~~~
 
-The sign-off command's gate-level check (``--only gatesim``) ran all
-twelve runs on the synthesized netlist from three random start states and
-from all ones, and every run passed (203 s for the 48 runs). That was
-before the miss stall cases, the lines hit alone, the reciprocal divisors,
-the derivative sweep and the timed configuration releases were added,
-which have not been run at gate level.
+In run 12 (``make signoff`` on commit db3244f) the sign-off command's
+gate-level check ran all twelve runs on the synthesized netlist and on the
+final routed netlist, each from three random start states and from all
+ones, and all 96 runs passed (24 of 24 items, 838 s).
 
 Figures
 -------
 
-The values are those of the bench check named under Runs, on this
-revision at ``MISS_QUEUE_DEPTH`` 8.
+The values are those of the whole sign-off of run 12 (commit db3244f)
+at ``MISS_QUEUE_DEPTH`` 8, equal to runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -615,21 +614,20 @@ other three ways of a set to be the only one free.
 Mutants
 -------
 
-The last whole sign-off's mutant check (``signoff run
-signoff/amravati_tex.toml``) passed. Of the 30 mutants drawn over all
-modules 27 were caught and 2 proved equivalent, and of the 20 in control
-logic 17 were caught. Earlier survivors were answered with cases: the
+The whole sign-off of run 08 passed the mutant check.
+Of the 30 mutants drawn over all modules 27 were caught and 2 proved
+equivalent, and of the 20 in control logic 17 were caught. Earlier survivors were answered with cases: the
 fully referenced set in all 16 sets (a tag line counted in every set), and
 the exact update-sequence timing, the alignment sweep and the 4096-texel
 precision section.
 
 It left six survivors, answered as below. Each caught mutant was first
-applied to a copy of the RTL: it passed every run with the case files
-before this revision and failed the run named with the new ones. The
-mutant check in the run named under Runs then passed with 29 of 30
-mutants over all modules caught (2 others proved equivalent) and 18 of 20
-in control logic. It caught the two as named, and the three that we find
-equivalent survived.
+applied to a copy of the RTL: it passed every run with the old case files
+and failed the run named with the new ones. The mutant check of run 12
+(``make signoff`` on commit db3244f) then passed with 29 of 30 mutants over
+all modules caught (2 others proved equivalent) and 18 of 20 in control
+logic. It caught the two as named, and the three that we find equivalent
+survived.
 
 .. list-table::
    :header-rows: 1
@@ -785,42 +783,82 @@ Four-state reset check
 
 ``tests/xcheck/tb_xcheck.sv`` runs the top in the four-state simulator
 from an unknown start: no register, latch or memory word is given a value.
-After three cycles with both pins high, both pins fall together inside a
-cycle. ``rst_core_n`` rises after 4 ``clk_core`` cycles and ``rst_cfg_n``
-after 4 ``clk_cfg`` cycles, the minimum lengths of the interface notes
-(amravati-tex interface, Resets). From the first falling ``clk_core``
-edge after the fall, for 480 cycles, the bench reads these outputs at
-every falling ``clk_core`` edge and fails on any X or Z bit:
+``scan_en`` and ``scan_mode`` stay low. The run has four phases, each a
+reset pulse followed by traffic:
+
+- power-up, both pins from the unknown start;
+- ``rst_core_n`` alone, in mid-traffic;
+- ``rst_cfg_n`` alone, in mid-traffic, with a register write cut off in
+  its update sequence;
+- both pins together, in mid-traffic.
+
+Each pin falls a quarter cycle before a clock edge and stays low for
+exactly its minimum length, 4 ``clk_core`` cycles for ``rst_core_n`` and 4
+``clk_cfg`` cycles for ``rst_cfg_n`` (amravati-tex interface, Resets).
+From the first fall to the end of the run the bench reads 17 control bits
+at every falling ``clk_core`` edge and fails on any X or Z bit:
 ``req_ready``, ``res_valid``, ``fill_req_valid``, ``fill_data_ready``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
-``axi_rvalid`` and ``scan_out``, with ``scan_en`` and ``scan_mode`` low.
-
-The first 150 cycles are idle. The bench then writes 6 to ``SIZE_LOG2``,
-reads it back and sends six footprints on several faces. An L1 stub
-answers each fill request with eight beats of random data, and
-``res_ready`` stays high. The run also fails when a footprint or a line
-fill does not complete, when the sequence has not finished after 960
-cycles, and when no control output was unknown before the reset, because
-the start was then not unknown.
+``axi_rvalid`` and the eight ``scan_out`` bits. After each pulse it writes
+``SIZE_LOG2``, reads it back and sends footprints on several faces, some
+of them offered while the pin is still low. An L1 stub answers each fill
+request with eight beats of random data, and ``res_ready`` stays high. A
+phase also fails when a footprint, a line fill or a register access does
+not complete, and the run fails when no control bit was unknown before
+the first reset, because the start was then not unknown.
 
 The SRAMs use the platform's ``fakeram_256x64`` model, read where it is
 installed. The kit has Verilog models for its RVT cells alone, so the RTL
 run takes the LVT clock gate from ``tests/xcheck/icg_model.v``, and the
-netlist run passes each LVT and SLVT cell to the kit's RVT model of the
-same cell through modules that ``tests/xcheck/cell_aliases.py`` writes
-into the build folder. The netlist runs without timing checks.
+netlist runs pass each LVT and SLVT cell to the kit's RVT model of the same
+cell through modules that ``tests/xcheck/cell_aliases.py`` writes into the
+build folder. Tap, filler and decap cells of the routed netlist take the
+kit's empty models. The netlists run without timing checks.
 
-- ``make xcheck`` runs the RTL. It passed (0.3 s): 7 of the 17 control
-  bits were unknown before the reset and none after it, and all six
-  footprints, 14 line fills, the write and the read completed.
-- ``make xcheck-netlist`` runs the synthesized netlist
-  (``build/flow/synth/amravati_tex.v``, 50,255 cells). It passed with the
-  same counts (1.5 s).
-- With the reset of the result register's valid bit (``head_valid`` in
+In run 12 (``make signoff`` on commit db3244f) ``make xcheck-netlist``
+(the synthesized netlist) and ``make xcheck-routed`` (the final routed
+netlist, 3 s) both passed, and ``make xcheck`` on the same RTL gave the
+same lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - in flight when the pins fall
+     - cycles checked
+     - footprints returned
+   * - power-up
+     - nothing
+     - 340
+     - 6 of 6
+   * - ``rst_core_n`` alone
+     - 7 footprints, 9 lines
+     - 381
+     - 11 of 11
+   * - ``rst_cfg_n`` alone
+     - 3 footprints, 6 lines
+     - 392
+     - 18 of 18
+   * - both
+     - 8 footprints, 10 lines
+     - 370
+     - 10 of 10
+
+Seven of the 17 control bits were unknown before the first reset and none
+after it, and 82 of 82 line fills returned.
+
+The check was seen to fail on bad inputs:
+
+- with the reset of the result register's valid bit (``head_valid`` in
   ``tex_accum``) removed from a copy of the RTL
-  (``make xcheck XCHECK_RTL=COPY XCHECK_DIR=FOLDER``), the check failed:
-  ``res_valid`` was X from the cycle in which the synchronized core
-  reset released, and no result was returned.
+  (``make xcheck XCHECK_RTL=COPY XCHECK_DIR=FOLDER``): ``res_valid`` was
+  X from the cycle in which the synchronized core reset released, and no
+  result was returned;
+- with the first stage of the core reset synchronizer's input tied to X
+  in a copy of the routed netlist (``make xcheck-routed
+  XCHECK_ROUTED_NETLIST=COPY``): ``fill_data_ready`` was X in cycle 9 and
+  the sequence did not finish;
+- with the routed netlist missing or cut short: no verdict, and the
+  target failed.
 
-The check does not cover a reset of one domain alone, resets in
-mid-traffic, or scan mode, and it does not look at data outputs.
+The check does not cover scan mode, and it does not look at data outputs.
