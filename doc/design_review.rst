@@ -205,3 +205,52 @@ cases. Both held for the plan.
        released.
      - floorplan and scan check in CI: every clock gate's test enable is
        driven from ``scan_en``
+
+Review of the signed-off design
+-------------------------------
+
+A reading of the design as signed off at run 08 gave three more cases
+that changed the design or its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - A derivative component of 2^4 times ``|ma|`` or more, an infinite
+       one included, saturated its aligned value on its own. The two terms
+       of the face-space derivative lost proportion, and a 16:1 footprint
+       swept from 2^3 to 2^4 times ``|ma|`` fell from 14 to 7 cycles per
+       footprint, so a silhouette sampled a fine level along a wrong
+       axis.
+     - high
+     - Each derivative vector shares one scale, and du and dv are
+       multiplied back by it and clamped (specification, Face-space
+       derivatives). An RTL change after the freeze.
+     - bench: the derivative sweep on every face; setup unit bench:
+       saturating vectors; model self-test
+   * - 18
+     - After ``rst_cfg_n`` alone the bench accepted either the old or the
+       reset state until ``STATUS.UPDATE_BUSY`` read 0, because the
+       interface notes gave no cycle rule. A core that switched state one
+       edge early or late passed.
+     - medium
+     - The interface notes give the state of each footprint by its edge
+       after the release, and when ``req_ready`` falls and rises.
+     - bench: the six timed configuration releases in ``test=resets``
+   * - 19
+     - Hold repair aimed at 10 ps on the global-route estimate, which
+       reads short wires slower than extraction. The extracted layout kept
+       +2.9 ps at FF, and a flat timing of the top reads a block's hold
+       some ps worse, so the top would have had to repair inside the
+       block.
+     - medium
+     - The block keeps 8 ps of hold of its own, and hold is repaired once
+       more on the extracted routed layout (specification, Timing
+       budgets).
+     - runs 10 to 12: +9.1 ps at FF in both modes
