@@ -224,10 +224,9 @@ that changed the design or its flow.
    * - 17
      - A derivative component of 2^4 times ``|ma|`` or more, an infinite
        one included, saturated its aligned value on its own. The two terms
-       of the face-space derivative lost proportion, and a 16:1 footprint
-       swept from 2^3 to 2^4 times ``|ma|`` fell from 14 to 7 cycles per
-       footprint, so a silhouette sampled a fine level along a wrong
-       axis.
+       of the face-space derivative lost proportion. In one sweep the
+       probe count fell from 14 at 2^3 times ``|ma|`` to 7 at 2^4, so a
+       silhouette sampled a fine level along a wrong axis.
      - high
      - Each derivative vector shares one scale, and du and dv are
        multiplied back by it and clamped (specification, Face-space
