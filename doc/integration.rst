@@ -2,9 +2,11 @@ amravati-tex integration notes
 ==============================
 
 These notes are for the GPU top team, which places 96 copies of
-``amravati_tex``, one per shader cluster. Ports, registers and the rules
-at the ports are in the interface notes (amravati-tex interface, all
-sections).
+``amravati_tex``, one per shader cluster, along the cluster spines. Ports,
+registers and the rules at the ports are in the interface notes
+(amravati-tex interface, all sections). Figures below are from run 08, the
+signed-off layout (die 194.022 x 130.14 um), and each names the script or
+report that gives it, so that they can be renewed on a later layout.
 
 Placement on the cluster spine
 ------------------------------
@@ -20,6 +22,57 @@ Placement on the cluster spine
   Signals use M1 to M7. The power mesh is on M8 and M9, and the block's
   supply pins are on M9.
 
+Orientation
+~~~~~~~~~~~
+
+Every copy must be placed in R0. The pin sides are fixed by the data flow
+and no mirrored copy keeps them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - request and result
+     - fill
+     - AXI4-Lite, clocks, scan
+   * - R0
+     - west
+     - north
+     - south
+   * - MY (mirrored about the y axis)
+     - east
+     - north
+     - south
+   * - MX (mirrored about the x axis)
+     - west
+     - south
+     - north
+   * - R180
+     - east
+     - south
+     - north
+
+Copies on the two sides of a spine therefore cannot be mirrored to face
+it, and on one side the top reaches the request and result pins around the
+block. In R0 each pair of supply straps on M9 runs
+``VSS`` then ``VDD`` from the west, and a copy mirrored about the y axis
+would reverse that order against the top's grid.
+
+Routing over the block and power
+--------------------------------
+
+The top may not route any signal over the block. The abstract blocks M1 to
+M8 over the whole block. On M9 it blocks everything but the columns of the
+block's supply straps, which are its supply pins: 18 ``VSS`` and 18
+``VDD`` straps, 1.6 um wide at a pitch of 10.8 um (``VSS`` from x = 4.28 um,
+``VDD`` from x = 6.88 um) and running from y = 1.071 to 129.069 um. Each
+open column is the strap widened by 1.0 um on both sides, the M9 spacing
+that a strap of this width needs. The top joins the block by running its
+own M9 ``VDD`` and ``VSS`` straps over these columns, at the same places
+and width, so the block should be placed with its origin on the top's
+10.8 um M9 pitch. No other top wire may use M9 over the block, and the
+implant layers (LVT, SLVT) are blocked over the whole block as well.
+
 Clocks and budgets
 ------------------
 
@@ -27,7 +80,7 @@ Clocks and budgets
 generator, with its rising edges on every second ``clk_core`` rising edge
 at the block's pins. Paths between the two are single-cycle paths of
 1.0 ns inside the block, with no synchronizer, so the two clocks must
-arrive balanced.
+arrive balanced within the offsets below.
 
 Port budgets count from the mean clock arrival at the block's registers,
 which the neighbouring partitions on the spine match. The block's clock
@@ -62,6 +115,130 @@ insertion delay is at most 350 ps on ``clk_core`` and 420 ps on
 Every input is modelled as driven by a BUFx4 and every output as loading
 5 fF.
 
+Clock figures for the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top balances its tree against the mean arrival at the block's
+registers, because the port budgets count from it. The mean is midway
+between the early and late arrival with the block's 5% derates, over the
+rising-edge flops of each clock (the banks and the clock gates are no
+sinks of the tree). The spread is that of the late arrival at every flop
+and every bank clock pin. Run 08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean arrival (ps)
+     - early, late (ps)
+     - late arrival at the flops (ps)
+     - late arrival at the banks (ps)
+   * - ``clk_core``, SS
+     - 193.8
+     - 177.2, 210.4
+     - 194.7 to 228.5
+     - 182.0 to 244.5
+   * - ``clk_cfg``, SS
+     - 129.6
+     - 119.1, 140.0
+     - 138.3 to 142.5
+     - no banks
+   * - ``clk_core``, FF
+     - 115.9
+     - 106.7, 125.0
+     - 115.0 to 134.3
+     - 112.5 to 161.7
+   * - ``clk_cfg``, FF
+     - 76.4
+     - 70.6, 82.1
+     - 80.3 to 83.5
+     - no banks
+
+The means agree with the sign-off report of run 08 (193.8, 129.6, 115.9
+and 76.4 ps) to 0.1 ps. The project's own clock tree check gave, on the
+same layout at SS, 240.4 ps of insertion delay with 55.2 ps of skew over
+every register and bank clock pin of ``clk_core`` (run record "Runs 07 and
+08: setup margin, bank clock level and the whole sign-off", Run 08).
+
+The offset that ``clk_cfg`` may have against ``clk_core`` at the block's
+pins follows from the worst paths between the two clocks. A ``clk_cfg``
+that arrives late by some amount adds it to the setup slack of paths from
+``clk_core`` to ``clk_cfg`` and takes it from their hold slack, and the
+reverse for paths from ``clk_cfg`` to ``clk_core``. The slacks already
+hold the 30 ps setup and 8 ps hold uncertainty. Run 08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, check
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core`` to ``clk_cfg``, setup
+     - 314.0
+     - 378.7
+   * - ``clk_core`` to ``clk_cfg``, hold
+     - 137.2
+     - 70.4
+   * - ``clk_cfg`` to ``clk_core``, setup
+     - 607.9
+     - 784.2
+   * - ``clk_cfg`` to ``clk_core``, hold
+     - 45.1
+     - 14.6
+   * - ``clk_cfg`` may arrive after ``clk_core`` by at most
+     - 137.2
+     - 70.4
+   * - ``clk_cfg`` may arrive before ``clk_core`` by at most
+     - 45.1
+     - 14.6
+
+Both limits come from hold paths. The early one is the copy of the
+sampler state from the AXI4-Lite slave into the core's update registers
+(``u_cfg.u_slave.size_log2_q[1]`` to ``u_cfg.u_update.size_log2_q[1]``),
+the late one the update sequence's done flag into the slave's write
+response (``u_cfg.u_update.done_q`` to ``u_cfg.u_slave.bvalid_q``). The top
+must therefore keep ``clk_cfg`` between 14.6 ps early and 70.4 ps late
+against ``clk_core`` at the block's pins.
+
+Sign-off's timing facts of run 08 (the worst path at every end) give the
+same hold slack from ``clk_cfg`` to ``clk_core`` (45.1 and 14.6 ps) and the
+same setup slack from ``clk_core`` to ``clk_cfg`` (314.0 and 378.7 ps, a
+lockup latch into the ``clk_cfg`` chain segment). The other two paths end
+where a path within one clock is worse, so that list does not show them,
+and they come from the flat timing of the hand-off views.
+
+The worst hold need of each interface at FF, from the FF model, is the
+time after the ``clk_core`` or ``clk_cfg`` edge at the block's pin for
+which an input must be held, with the block's derates, a BUFx4 driver
+and no uncertainty. The minimum input delays of the constraints (the early
+arrival, 106.7 ps on ``clk_core`` and 70.6 ps on ``clk_cfg``) count
+against it. Run 08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - hold need at FF (ps)
+     - worst port
+   * - footprint request
+     - 90.5
+     - ``req_ddy_x[18]``
+   * - result
+     - 88.7
+     - ``res_ready``
+   * - fill request
+     - 72.6
+     - ``fill_req_ready``
+   * - fill data
+     - 92.6
+     - ``fill_data_beat[116]``
+   * - AXI4-Lite
+     - 55.7
+     - ``axi_rready``
+   * - scan
+     - 86.5
+     - ``scan_in[3]``
+
 Addresses
 ---------
 
@@ -74,8 +251,27 @@ Resets
 
 ``rst_core_n`` must be the cluster's core reset, shared with the L1, so
 that no fill data returns for a request issued before a reset. Both
-resets are asynchronous at the pins and synchronized inside. The minimum
-lengths are in the interface notes (amravati-tex interface, Resets).
+resets are asynchronous at the pins and synchronized inside, where each
+releases after two edges of its own clock. The interface notes
+(amravati-tex interface, Resets) give the minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+
+The order of release is free. Either reset may be pulsed alone, and both
+released together give the same state as a ``rst_core_n`` pulse followed
+by a ``rst_cfg_n`` pulse. After both are released together, writes are
+accepted from 12 ``clk_core`` edges on (amravati-tex interface, Update
+sequence timing). In the constraints each reset pin is bounded by one
+period of its own clock from the pin (``set_max_delay`` without clock
+latency), and its removal at the pin is not timed.
 
 Test
 ----
@@ -89,10 +285,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that the top team reads in, from the
-final layout, into ``build/handoff/``. The timing models and parasitics are
-made in one router session for each corner, with only that corner's
-Liberty loaded, because with both corners loaded the fast model takes the
-slow clock-to-output times and hides hold misses at the top.
+final layout, into ``build/handoff/``. A layout other than this checkout's
+is named on make's command line (``FINAL_DB``, ``FINAL_NETLIST``,
+``FINAL_GDS``), and make then takes it as it stands and does not rebuild
+it. Each timing model is made in a router session of its own with only
+that corner's Liberty loaded, because with both corners loaded the fast
+model takes the slow clock-to-output times and hides hold misses at the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -104,98 +303,266 @@ slow clock-to-output times and hides hold misses at the top.
      - the final layout
      - copy of the flow's GDS
    * - ``amravati_tex.lef``
-     - abstract with every signal pin on its layer (M4 to M7), ``VDD`` and
-       ``VSS`` on M9, and every layer that the block uses blocked over
-       the whole die
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - abstract with every signal pin on its layer (M4 to M7), ``VDD``
+       and ``VSS`` on M9, M1 to M8 blocked over the whole block and M9
+       blocked outside the supply columns
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final
+       database, with the M9 obstruction opened by
+       flow/scripts/handoff_abstract.tcl
+   * - ``amravati_tex_ss.spef``, ``amravati_tex_ff.spef``
+     - parasitics for flat timing
+     - OpenROAD's ``extract_parasitics`` with the kit's rules and via
+       resistances, from the final DEF
+   * - ``amravati_tex_func_ss.sdc``, ``amravati_tex_func_ff.sdc``,
+       ``amravati_tex_shift_ss.sdc``, ``amravati_tex_shift_ff.sdc``
+     - the constraints of each mode at each corner
+     - flow/scripts/handoff_sdc.tcl, from the block's own constraints and
+       the extracted layout of that corner
    * - ``amravati_tex_ss.lib``, ``amravati_tex_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
-     - ``write_timing_model`` on the extracted layout, from a copy of the
-       functional constraints without the ``set_driving_cell`` lines
+     - ``write_timing_model`` in the router on the extracted layout, from
+       the functional constraints of the corner without the
+       ``set_driving_cell`` lines
    * - ``amravati_tex.v``
      - routed netlist without supply pins, fill or tap cells
      - copy of the flow's final netlist
-   * - ``amravati_tex_ss.spef``, ``amravati_tex_ff.spef``
-     - parasitics for flat timing
-     - ``extract_parasitics`` with the kit's rules, in the session that
-       writes the model of that corner
-   * - ``func.sdc``, ``shift.sdc``
-     - the constraints of each mode
-     - copies of the block's own
+
+The parasitics come from OpenROAD's extraction, as sign-off's do, and not
+from the router's own. On run 08 the router's extraction read 51.8 pF of
+wire capacitance from the same rules where OpenROAD's read 46.5 pF, with
+half the coupling capacitance, and flat timing with it gave 19.1 ps of
+setup slack at SS against sign-off's 36.3 ps. OpenROAD's extraction from
+the final DEF gives the same totals as sign-off's parasitics (46.5 pF,
+19.7 pF of it coupling, 16.9 kohm). ASAP7 has one set of rules, so the two
+SPEF files hold the same parasitics.
 
 The ``set_driving_cell`` lines are left out of the models' constraints,
 because a model writer can count the clock port's driving cell into every
 arc, which makes hold at the top look better than flat timing shows.
 
-Note the following when the views are used:
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints take their port delays from the sign-off
+command's arrival helper, and the flow frees the scan pins through an
+environment variable. The hand-off constraints read without either. Each
+file keeps the block's clocks, uncertainties, derates, case analysis,
+drivers, loads, delays and exceptions with their comments, takes the
+branch that sign-off reads, and adds ``set_propagated_clock`` and on-chip
+variation. Every port delay is written out as a number against the mean
+clock arrival at the registers of that corner, measured on the extracted
+layout:
+
+- an input's maximum delay is its budget plus the late arrival, and its
+  minimum delay the early arrival
+- an output's maximum delay is its budget less the early arrival, and its
+  minimum delay the late arrival negated
+
+This is how sign-off reads the block's constraints, whose delays count
+from the clock pin of the register nearest the mean, late for setup and
+early for hold. The arrivals differ between the corners, so there is one
+file for each mode and corner. Each file states its arrivals in a comment,
+and each delay line ends with its sum (for example ``450 + 210.37 late``).
+The arrivals are the same in both modes, because the clock gates pass the
+clock in mode ``shift``.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The eight texel banks (``fakeram_256x64``) have no layout in the PDK, so
-  the GDS holds them as empty cells of that name.
+  the GDS holds them as empty cells of that name, and DRC and LVS at the
+  top do not see inside them.
 - The models cover the functional mode only. ``scan_en``, ``scan_mode``
-  and ``scan_out[7:0]`` have no arcs in them, because that mode holds the
-  two enables low. Shift timing at the top needs the netlist, the SPEF and
-  ``shift.sdc``.
-- Every figure in the models counts from the block's clock pins and
-  includes the block's own clock insertion delay. The 5% derates of the
-  block's constraints are in the setup and hold tables, and the
-  clock-to-output and clock-tree arcs take the top's own derates.
-- The banks have a typical view only, which the models use at both
-  corners, so every figure that passes through a bank is an estimate.
-- ASAP7 has one set of extraction rules, so the two SPEF files hold the
-  same parasitics, within the extraction's rounding.
+  and ``scan_out[7:0]`` have no arcs in them, and ``scan_in[7:0]`` has a
+  hold arc only, because that mode holds the two enables low. Shift timing
+  at the top needs the netlist, the SPEF and the shift constraints.
+- The abstract has no antenna figures, so nets that the top runs into the
+  block's inputs can break the antenna rule in the GDS while the top's own
+  antenna check passes.
+- The kit's clock gate view (ICGx4) gives its clock a falling arc under a
+  condition on the enables. With the test enable held high, as in mode
+  ``shift``, OpenSTA then passes no rising edge through the 190 gates and
+  leaves every register behind them untimed. Flat timing of mode
+  ``shift`` at the top needs a copy of the kit's SEQ Liberty with that
+  condition taken off the arc, as ``make handoff`` writes into
+  ``build/handoff/work/kit/``.
+
+The banks have a typical view only, which the models and flat timing use
+at both corners with a 10% derate, so every figure that passes through a
+bank is an estimate. These are the block's worst hold at FF (2.9 ps, into
+bank 6 from the fill registers) and the banks' clock arrivals above. No
+port figure passes through a bank, because every port is registered.
 
 Read-in check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the views as the top reads them, in a fresh
-OpenROAD session for each corner, fast first. Each session reads the
-technology LEF, the kit's LVT and SLVT cell LEFs, the bank's LEF and the
-abstract, the kit's Liberty of that corner and the block's model of that
-corner alone. It links a top that is generated from the routed netlist's
-ports and holds one instance of the block, clocks it at 1.0 and 2.0 ns,
-puts zero input and output delays on every port and times it. The check
+``make handoff-check`` reads the views as the top reads them, in fresh
+sessions. First an OpenROAD session for each corner, fast first, reads
+the technology LEF, the kit's LVT and SLVT cell LEFs, the bank's LEF and
+the abstract, the kit's Liberty of that corner and the block's model of
+that corner alone. It links a top that is generated from the routed
+netlist's ports and holds one instance of the block, and applies the
+functional constraints of the corner to the top's ports. Then an OpenSTA
+session for each mode and corner reads the kit's Liberty, the routed
+netlist, its SPEF and the hand-off constraints, and times the block flat.
+Last, scripts/check_handoff_compare.py compares the figures. The check
 fails on any of the following:
 
 - a read or link error
 - a port of the netlist that is missing from the abstract or the model,
   has another direction in the abstract, or has a shape off M4 to M7
-- a supply pin that is missing or off M9, or an abstract without
-  obstructions
-- an input without a setup arc, or an output without a late or early
-  clock-to-output arc, outside the scan pins named above
+- a supply pin that is missing or off M9, a layer of M1 to M8 that is not
+  blocked over the whole block, or an M9 obstruction over a supply pin
+- an input without a setup or hold arc, or an output without a late or
+  early clock-to-output arc, except where the functional constraints
+  remove the path (the scan pins, and hold at the resets)
 - at SS, a late or early clock-to-output time at any output that is not
-  greater than at FF
+  at least 20% greater than at FF (the kit's cells are about 1.7 times
+  slower at SS)
+- a net without parasitics or a register without a clock in flat timing
+- a worst setup or hold slack of flat timing that is more than 3 ps from
+  sign-off's, in either mode at either corner, or a figure missing on
+  either side (the sign-off run is named by ``HANDOFF_SIGNOFF``, its
+  ``--out`` folder, and its report.json is read)
+- an input's setup or hold need or an output's clock-to-output time in a
+  model that is more than 5 ps or 2% (the larger) from flat timing, unless
+  the port is in the list below, or a port of the list that is within
+  that tolerance
 
-Setup and hold needs are not compared between corners, because where the
-block's clock insertion delay outweighs the logic behind an input, the need
-falls as the corner slows. The check does not read the GDS, run DRC at the
-top or compare the models with flat timing. The abstract has no antenna
-figures. ``make handoff-check-self`` runs the check on three damaged inputs
-(the abstract without its first signal pin, the FF model given as the SS
-one, and an SS model without timing groups), and passes only if each fails.
+Each figure at a port is taken against the port's own clock at the
+block's pin, with zero delays outside and no uncertainty. The check does
+not read the GDS or run DRC at the top.
 
-We ran ``make handoff handoff-check`` on the routed layout of run 08,
-the layout of the sign-off run in runs/index.rst (die 194.022 x
-130.14 um). The check passed at both corners. The scan inputs have no
-setup arc, because the functional constraints take the setup check off
-them. The figures are estimates, because of the banks' typical view.
+``make handoff-check-self`` runs the check on damaged inputs and passes
+only if each fails: the abstract without its first signal pin, the FF
+model given as the SS one (in the read-in and against flat timing), an SS
+model without timing groups, the functional SS constraints without their
+setup uncertainty, and a sign-off report without its SS hold figure.
+
+We ran ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-self`` on run 08, with ``HANDOFF_SIGNOFF`` naming that
+run's sign-off. The abstract is 194.022 x 130.14 um with 776 signal pins
+(M4 178, M5 210, M6 178, M7 210) and 111.6 um of M9 open in supply
+columns. Flat timing of the views against sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, flat and sign-off (ps)
+     - hold WNS, flat and sign-off (ps)
+   * - func, SS
+     - 36.3, 36.3
+     - 18.4, 19.3
+   * - func, FF
+     - 239.5, 239.5
+     - 2.9, 2.9
+   * - shift, SS
+     - 4814.1, 4814.1
+     - 18.4, 19.3
+   * - shift, FF
+     - 4878.8, 4878.8
+     - 2.9, 2.9
+
+The hold slack at SS is 0.9 ps lower in flat timing. Its worst path comes
+in at ``fill_data_beat[116]``, whose minimum delay is the mean early
+arrival (177.2 ps) where sign-off takes the early arrival of the one
+register nearest the mean (178.1 ps).
+
+Of 1,522 figures at the ports at each corner, the models agree with flat
+timing within 1.3 ps at the outputs and within 5 ps at all inputs but the
+ports below.
+
+Ports outside the models' tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 08, from ``make handoff-check``. A port outside the tolerance that is
+not in this list fails the check, and so does a row that no longer
+applies.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - inputs with a setup arc
-     - outputs with clock-to-output arcs
-     - late clock-to-output (ps)
-     - early clock-to-output (ps)
+     - port
+     - figure
+     - cause
    * - SS
-     - 615
-     - 141
-     - 208.0 to 497.6
-     - 196.4 to 388.7
+     - ``rst_core_n``
+     - setup
+     - Model -114.3 ps, flat 63.0 ps. The model times the reset pin as a
+       recovery check against ``clk_core`` at the block's pin, which takes
+       the clock's insertion delay off the need. The constraints bound the
+       pin instead by one period without clock latency, which no Liberty
+       arc can carry. The top must keep that bound on the reset net.
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -102.1 ps, flat 13.2 ps, for the same reason as
+       ``rst_core_n``.
    * - FF
-     - 615
-     - 141
-     - 118.0 to 279.9
-     - 111.6 to 222.2
+     - ``rst_core_n``
+     - setup
+     - Model -74.2 ps, flat 30.8 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -62.9 ps, flat 5.6 ps, for the same reason.
+   * - SS
+     - ``axi_araddr[2]``
+     - hold
+     - Model 39.9 ps, flat 20.1 ps. ASAP7's AO331x1 and OA331x1 have a
+       timing arc for each state of their side inputs. On this path into
+       ``u_cfg.u_slave.rdata_q[0]`` the router's timer, which writes the
+       models, reads their falling arcs 5.7 and 14.0 ps faster than
+       OpenSTA does, so the model asks for more hold than the block needs.
+   * - FF
+     - ``axi_araddr[2]``
+     - hold
+     - Model 32.0 ps, flat 21.3 ps, for the same reason.
+   * - SS
+     - ``axi_araddr[2]``
+     - setup
+     - Model 225.3 ps, flat 220.3 ps. The router's timer reads the OA331x1
+       falling arc on the same path 4.6 ps slower than OpenSTA, so the
+       model asks 5.1 ps more setup.
+   * - FF
+     - ``axi_araddr[5]``
+     - setup
+     - Model 62.0 ps, flat 56.6 ps. The router's timer finds its worst
+       path through another AO331x1 of the read data multiplexer, into
+       ``u_cfg.u_slave.rdata_q[13]``, so the model asks 5.4 ps more setup.
+
+Every difference in the list makes the model more pessimistic than flat
+timing, except at the resets, where the model is no substitute for the
+constraints' bound.
+
+Renewing the figures
+--------------------
+
+On a new layout, run ``make handoff handoff-check handoff-check-self``
+with ``HANDOFF_SIGNOFF`` naming that layout's sign-off run, and take the
+figures from these sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - source
+   * - mean, early and late clock arrival
+     - the comment CLOCK ARRIVAL of each hand-off constraints file
+       (flow/scripts/handoff_sdc.tcl)
+   * - late arrival at the flops and banks, paths between the clocks and
+       the offsets
+     - the lines ``INFO clocks`` of build/handoff/check/compare.rpt, from
+       flat timing (scripts/check_handoff_flat.tcl)
+   * - sign-off's ends between the clocks
+     - timing/func/SS/sta.tsv and timing/func/FF/sta.tsv of the sign-off
+       run's ``--out`` folder
+   * - hold needs per interface
+     - the lines ``INFO model FF hold need`` of compare.rpt
+   * - flat timing against sign-off, ports outside the tolerance
+     - the lines ``PASS``, ``FAIL`` and ``LISTED`` of compare.rpt
+   * - abstract pins and obstructions
+     - build/handoff/check/ss.rpt

@@ -145,104 +145,99 @@ foreach {supply type} {VDD POWER VSS GROUND} {
     }
   }
 }
-set obstructions [llength [$master getObstructions]]
-if {!$obstructions} {
-  fail "the abstract has no obstructions"
+
+# OBSTRUCTIONS
+# M1 to M8 are blocked over the whole block. On M9 the columns of the supply
+# pins are open over the whole height and the rest is blocked.
+set width [$master getWidth]
+set height [$master getHeight]
+set blocked {}
+foreach box [$master getObstructions] {
+  dict lappend blocked [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts $report [format "abstract: %.3f x %.3f um, %d signal pins (%s), %d obstructions" \
-  [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] $signal_pins \
-  [join [lmap {layer count} $layers_seen {format "%s %d" $layer $count}] ", "] $obstructions]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+  if {![dict exists $blocked $layer] || [list 0 0 $width $height] ni [dict get $blocked $layer]} {
+    fail "$layer is not blocked over the whole block"
+  }
+}
+set m9_open $width
+if {![dict exists $blocked M9]} {
+  fail "M9 has no obstruction"
+} else {
+  foreach box [dict get $blocked M9] {
+    lassign $box x1 y1 x2 y2
+    set m9_open [expr {$m9_open - ($x2 - $x1)}]
+    if {$y1 != 0 || $y2 != $height} {
+      fail "an M9 obstruction does not span the block's height"
+    }
+    foreach supply {VDD VSS} {
+      set mterm [$master findMTerm $supply]
+      if {$mterm eq "NULL"} continue
+      foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          if {[$pin_box xMax] > $x1 && [$pin_box xMin] < $x2} {
+            fail "the M9 obstruction covers a $supply pin at x [ord::dbu_to_microns [$pin_box xMin]] um"
+          }
+        }
+      }
+    }
+  }
+}
+puts $report [format "abstract: %.3f x %.3f um, %d signal pins (%s), M1 to M8 blocked whole, M9 open over %.2f um" \
+  [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $signal_pins \
+  [join [lmap {layer count} $layers_seen {format "%s %d" $layer $count}] ", "] [ord::dbu_to_microns $m9_open]]
 
 # TIMING AT THE TOP
-# Every port counts from its clock's edge at the top's pin, so the model's
-# own clock insertion delay shows in each figure. The AXI4-Lite port and its
-# reset are on clk_cfg, the rest on clk_core.
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_cfg -period 2000 [get_ports clk_cfg]
-set_propagated_clock [all_clocks]
-set clock_ports {clk_core clk_cfg}
-
-# The functional model holds scan_en and scan_mode low, so those and the
-# scan outputs have no arcs in it, and the functional constraints take the
-# setup check off the scan inputs.
-set without_arcs {scan_en scan_mode scan_in* scan_out*}
-
-set figures {}
-dict for {bit direction} $bits {
-  if {$bit in $clock_ports} continue
-  set clock [expr {[string match axi_* $bit] || $bit eq "rst_cfg_n" ? "clk_cfg" : "clk_core"}]
-  set port [get_ports $bit]
-  if {$direction eq "input"} {
-    set_input_delay 0 -clock $clock $port
-  } else {
-    set_output_delay 0 -clock $clock $port
-  }
+# The functional constraints of the corner on the top's ports, which carry
+# the block's names, so that its derates, drivers and loads apply. Every
+# port then counts from its clock's edge at the top's pin, so the model's
+# own clock insertion delay shows in each figure.
+if {[catch {read_sdc $::env(VIEW_SDC)} message]} {
+  fail "the constraints do not read on the model: $message"
+  finish
 }
+source [file join [file dirname [info script]] check_handoff_ports.tcl]
+set figures [port_figures $work/$corner.csv]
 
-# A path end is read before the next search, which frees it.
+# The functional constraints hold scan_en and scan_mode low and take setup
+# off the scan inputs and hold off the resets, so those have no figure.
+set without {setup {scan_en scan_mode scan_in*} hold {scan_en scan_mode rst_*}
+  output {scan_out*} early_output {scan_out*}}
 dict for {bit direction} $bits {
-  if {$bit in $clock_ports} continue
-  set port [get_ports $bit]
-  set exempt 0
-  foreach pattern $without_arcs {
-    if {[string match $pattern $bit]} {
-      set exempt 1
-    }
-  }
-  if {$direction eq "input"} {
-    set searches {setup {-from max}}
-  } else {
-    set searches {output {-to max} early_output {-to min}}
-  }
-  foreach {kind search} $searches {
-    lassign $search side delay
-    set ends [find_timing_paths $side $port -path_delay $delay]
-    if {![llength $ends]} {
-      if {!$exempt} {
-        fail "$direction $bit has no $kind arc in the $corner model"
+  if {$bit in {clk_core clk_cfg}} continue
+  set kinds [expr {$direction eq "input" ? {setup hold} : {output early_output}}]
+  foreach kind $kinds {
+    set exempt 0
+    foreach pattern [dict get $without $kind] {
+      if {[string match $pattern $bit]} {
+        set exempt 1
       }
-      continue
     }
-    set end [lindex $ends 0]
-    if {$kind eq "setup"} {
-      # Time that the block needs before its clock edge: the period less the slack.
-      set period [sta::time_sta_ui [[$end target_clk] period]]
-      dict set figures setup $bit [expr {$period - [sta::time_sta_ui [$end slack]]}]
-    } else {
-      dict set figures $kind $bit [sta::time_sta_ui [$end data_arrival_time]]
+    if {!$exempt && ![dict exists $figures $kind $bit]} {
+      fail "$direction $bit has no $kind arc in the $corner model"
     }
   }
 }
 
-foreach kind {setup output early_output} {
+foreach kind {setup hold output early_output} {
   if {![dict exists $figures $kind]} {
     fail "no $kind arcs in the $corner model"
     dict set figures $kind {}
     continue
   }
   set values [dict values [dict get $figures $kind]]
-  puts $report [format "%-6s arcs: %4d ports, worst %7.1f ps, least %7.1f ps" $kind [llength $values] \
+  puts $report [format "%-12s %4d ports, largest %7.1f ps, smallest %7.1f ps" $kind [llength $values] \
     [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
 }
 
-set csv [open $work/$corner.csv w]
-dict for {kind ports} $figures {
-  dict for {bit value} $ports {
-    puts $csv "$kind,$bit,$value"
-  }
-}
-close $csv
-
-set paths_file $work/${corner}_paths.rpt
-report_checks -path_delay max -from [all_inputs] -group_path_count 2 -digits 1 > $paths_file
-report_checks -path_delay max -to [all_outputs] -group_path_count 2 -digits 1 >> $paths_file
-report_checks -path_delay min -group_path_count 2 -digits 1 >> $paths_file
-
 # SLOW AGAINST FAST
-# Each output's early and late clock-to-output times must be greater in this
-# model than in the fast one. Setup and hold needs are not compared, because
-# where the block's clock insertion delay outweighs its input logic they fall
-# as the corner slows.
+# Each output's early and late clock-to-output times must be at least 20%
+# greater in this model than in the fast one; the kit's cells are about 1.7
+# times slower at SS than at FF. The margin is needed because the slow
+# corner's driver on the clock pin alone makes a fast model read a few ps
+# slower. Setup and hold needs are not compared, because where the block's
+# clock insertion delay outweighs its input logic they fall as the corner
+# slows.
 if {$::env(FAST_FIGURES) ne ""} {
   set fast {}
   set file [open $::env(FAST_FIGURES)]
@@ -260,8 +255,8 @@ if {$::env(FAST_FIGURES) ne ""} {
       }
       set fast_value [dict get $fast $kind $bit]
       incr compared
-      if {$value <= $fast_value} {
-        fail [format "%s %s: %.1f ps at %s, not slower than %.1f ps in the fast model" \
+      if {$value < 1.2 * $fast_value} {
+        fail [format "%s %s: %.1f ps at %s, not 20%% slower than %.1f ps in the fast model" \
           $kind $bit $value $corner $fast_value]
       }
     }
