@@ -4,9 +4,10 @@ amravati-tex integration notes
 These notes are for the GPU top team, which places 96 copies of
 ``amravati_tex``, one per shader cluster, along the cluster spines. Ports,
 registers and the rules at the ports are in the interface notes
-(amravati-tex interface, all sections). Figures below are from run 08, the
-signed-off layout (die 194.022 x 130.14 um), and each names the script or
-report that gives it, so that they can be renewed on a later layout.
+(amravati-tex interface, all sections). Figures below are from run 12, the
+signed-off layout (die 194.022 x 130.14 um), unless a figure names another
+run, and each names the script or report that gives it, so that they can be
+renewed on a later layout.
 
 Placement on the cluster spine
 ------------------------------
@@ -73,6 +74,38 @@ and width, so the block should be placed with its origin on the top's
 10.8 um M9 pitch. No other top wire may use M9 over the block, and the
 implant layers (LVT, SLVT) are blocked over the whole block as well.
 
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off of run 12 counts 63.25 mW at TT on the sustained workload of the
+testbench. Of this, 54.68 mW are the eight banks, each counted at its
+Liberty power plus the 4 mW a bank that the specification sets for IR
+drop (amravati-tex specification, Power), so about 6.8 mW a bank. With
+each bank at 4 mW and nothing else, the block draws about 40.6 mW. That
+figure is an estimate, because the banks have a typical view only.
+Leakage is 1.17 mW at TT.
+
+.. Rows for SS and FF go above and below the TT row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - per instance, banks at 4 mW
+     - leakage
+     - 96 instances
+   * - TT
+     - 40.6 mW (estimate)
+     - 1.17 mW
+     - 3.90 W (estimate)
+
+The static IR drop at the block's M9 supply pins is 5.75 mV on ``VDD`` and
+5.54 mV on ``VSS`` (sign-off, banks at Liberty power plus 4 mW). Sign-off
+computes it at 0.7 V, where it is 0.82% and 0.79%. Against the 0.63 V of
+SS it is 0.91% and 0.88%. The drops of the block and of the top add, so
+of the 3% a rail the top has about 2.1% of 0.63 V (13.1 mV on ``VDD``,
+13.4 mV on ``VSS``) left for its own grid down to the block's pins.
+
 Clocks and budgets
 ------------------
 
@@ -123,7 +156,7 @@ registers, because the port budgets count from it. The mean is midway
 between the early and late arrival with the block's 5% derates, over the
 rising-edge flops of each clock (the banks and the clock gates are no
 sinks of the tree). The spread is that of the late arrival at every flop
-and every bank clock pin. Run 08:
+and every bank clock pin. Run 12:
 
 .. list-table::
    :header-rows: 1
@@ -134,38 +167,38 @@ and every bank clock pin. Run 08:
      - late arrival at the flops (ps)
      - late arrival at the banks (ps)
    * - ``clk_core``, SS
-     - 193.8
-     - 177.2, 210.4
-     - 194.7 to 228.5
-     - 182.0 to 244.5
+     - 195.3
+     - 178.5, 212.0
+     - 195.4 to 240.1
+     - 183.5 to 242.1
    * - ``clk_cfg``, SS
-     - 129.6
-     - 119.1, 140.0
-     - 138.3 to 142.5
+     - 121.4
+     - 111.1, 131.7
+     - 126.3 to 133.8
      - no banks
    * - ``clk_core``, FF
-     - 115.9
-     - 106.7, 125.0
-     - 115.0 to 134.3
-     - 112.5 to 161.7
+     - 116.2
+     - 107.1, 125.4
+     - 113.9 to 140.1
+     - 116.3 to 155.3
    * - ``clk_cfg``, FF
-     - 76.4
-     - 70.6, 82.1
-     - 80.3 to 83.5
+     - 71.7
+     - 66.2, 77.3
+     - 73.5 to 78.5
      - no banks
 
-The means agree with the sign-off report of run 08 (193.8, 129.6, 115.9
-and 76.4 ps) to 0.1 ps. The project's own clock tree check gave, on the
-same layout at SS, 240.4 ps of insertion delay with 55.2 ps of skew over
-every register and bank clock pin of ``clk_core`` (run record "Runs 07 and
-08: setup margin, bank clock level and the whole sign-off", Run 08).
+The means agree with the sign-off report of run 12 (195.3, 121.4, 116.2
+and 71.7 ps) within 0.05 ps. The project's own clock tree check gave, on
+the same layout at SS, 239.3 ps of insertion delay with 52.9 ps of skew
+over every register and bank clock pin of ``clk_core`` (run record "Run 12:
+make signoff from a clean checkout of db3244f").
 
 The offset that ``clk_cfg`` may have against ``clk_core`` at the block's
 pins follows from the worst paths between the two clocks. A ``clk_cfg``
 that arrives late by some amount adds it to the setup slack of paths from
 ``clk_core`` to ``clk_cfg`` and takes it from their hold slack, and the
 reverse for paths from ``clk_cfg`` to ``clk_core``. The slacks already
-hold the 30 ps setup and 8 ps hold uncertainty. Run 08:
+hold the 30 ps setup and 8 ps hold uncertainty. Run 12:
 
 .. list-table::
    :header-rows: 1
@@ -174,35 +207,38 @@ hold the 30 ps setup and 8 ps hold uncertainty. Run 08:
      - SS (ps)
      - FF (ps)
    * - ``clk_core`` to ``clk_cfg``, setup
-     - 314.0
-     - 378.7
+     - 297.0
+     - 369.4
    * - ``clk_core`` to ``clk_cfg``, hold
-     - 137.2
-     - 70.4
+     - 166.2
+     - 84.3
    * - ``clk_cfg`` to ``clk_core``, setup
-     - 607.9
-     - 784.2
+     - 537.9
+     - 748.8
    * - ``clk_cfg`` to ``clk_core``, hold
-     - 45.1
-     - 14.6
+     - 49.8
+     - 12.4
    * - ``clk_cfg`` may arrive after ``clk_core`` by at most
-     - 137.2
-     - 70.4
+     - 166.2
+     - 84.3
    * - ``clk_cfg`` may arrive before ``clk_core`` by at most
-     - 45.1
-     - 14.6
+     - 49.8
+     - 12.4
 
-Both limits come from hold paths. The early one is the copy of the
-sampler state from the AXI4-Lite slave into the core's update registers
-(``u_cfg.u_slave.size_log2_q[1]`` to ``u_cfg.u_update.size_log2_q[1]``),
-the late one the update sequence's done flag into the slave's write
-response (``u_cfg.u_update.done_q`` to ``u_cfg.u_slave.bvalid_q``). The top
-must therefore keep ``clk_cfg`` between 14.6 ps early and 70.4 ps late
-against ``clk_core`` at the block's pins.
+Both limits come from hold paths. The early one is the copy of the face
+bases from the AXI4-Lite slave into the core's shadow copy
+(``u_cfg.u_slave.g_face[3].base[17]`` to ``u_cfg.u_update.face_base_q[113]``
+at SS, ``u_cfg.u_slave.g_face[3].base[30]`` to
+``u_cfg.u_update.face_base_q[126]`` at FF). The late one is the update
+sequence's flag that the sequence after a configuration reset has
+finished, into the slave's write readies (``u_cfg.u_update.link_q`` to
+``u_cfg.u_slave.wready_q`` at SS and to ``u_cfg.u_slave.awready_q`` at FF).
+The top must therefore keep ``clk_cfg`` between 12.4 ps early and 84.3 ps
+late against ``clk_core`` at the block's pins.
 
-Sign-off's timing facts of run 08 (the worst path at every end) give the
-same hold slack from ``clk_cfg`` to ``clk_core`` (45.1 and 14.6 ps) and the
-same setup slack from ``clk_core`` to ``clk_cfg`` (314.0 and 378.7 ps, a
+Sign-off's timing facts of run 12 (the worst path at every end) give the
+same hold slack from ``clk_cfg`` to ``clk_core`` (49.8 and 12.4 ps) and the
+same setup slack from ``clk_core`` to ``clk_cfg`` (297.0 and 369.4 ps, a
 lockup latch into the ``clk_cfg`` chain segment). The other two paths end
 where a path within one clock is worse, so that list does not show them,
 and they come from the flat timing of the hand-off views.
@@ -211,8 +247,8 @@ The worst hold need of each interface at FF, from the FF model, is the
 time after the ``clk_core`` or ``clk_cfg`` edge at the block's pin for
 which an input must be held, with the block's derates, a BUFx4 driver
 and no uncertainty. The minimum input delays of the constraints (the early
-arrival, 106.7 ps on ``clk_core`` and 70.6 ps on ``clk_cfg``) count
-against it. Run 08:
+arrival, 107.1 ps on ``clk_core`` and 66.2 ps on ``clk_cfg``) count
+against it. Run 12:
 
 .. list-table::
    :header-rows: 1
@@ -221,23 +257,23 @@ against it. Run 08:
      - hold need at FF (ps)
      - worst port
    * - footprint request
-     - 90.5
-     - ``req_ddy_x[18]``
+     - 86.7
+     - ``req_ddy_y[2]``
    * - result
-     - 88.7
+     - 75.0
      - ``res_ready``
    * - fill request
-     - 72.6
+     - 66.5
      - ``fill_req_ready``
    * - fill data
-     - 92.6
-     - ``fill_data_beat[116]``
+     - 89.1
+     - ``fill_data_beat[38]``
    * - AXI4-Lite
-     - 55.7
-     - ``axi_rready``
+     - 47.9
+     - ``axi_wdata[20]``
    * - scan
-     - 86.5
-     - ``scan_in[3]``
+     - 88.7
+     - ``scan_in[7]``
 
 Addresses
 ---------
@@ -252,8 +288,10 @@ Resets
 ``rst_core_n`` must be the cluster's core reset, shared with the L1, so
 that no fill data returns for a request issued before a reset. Both
 resets are asynchronous at the pins and synchronized inside, where each
-releases after two edges of its own clock. The interface notes
-(amravati-tex interface, Resets) give the minimum lengths:
+asserts at once and releases after two edges of its own clock. No port
+accepts a transfer while its domain is in reset, including at the edge at
+which the pin falls. The interface notes (amravati-tex interface, Resets)
+give the minimum lengths:
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +303,31 @@ releases after two edges of its own clock. The interface notes
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
 
-The order of release is free. Either reset may be pulsed alone, and both
-released together give the same state as a ``rst_core_n`` pulse followed
-by a ``rst_cfg_n`` pulse. After both are released together, writes are
-accepted from 12 ``clk_core`` edges on (amravati-tex interface, Update
-sequence timing). In the constraints each reset pin is bounded by one
-period of its own clock from the pin (``set_max_delay`` without clock
-latency), and its removal at the pin is not timed.
+Either reset may be pulsed alone, and both together give the same state
+as a ``rst_core_n`` pulse followed by a ``rst_cfg_n`` pulse. With both
+low, ``rst_core_n`` must be released at the same edge as ``rst_cfg_n`` or
+before it (amravati-tex interface, Resets); the other order is not
+supported.
+
+- ``rst_core_n`` alone drops every footprint that has been accepted and
+  not yet returned, and every outstanding fill. The first footprint can be
+  transferred at the eighth ``clk_core`` edge after the release.
+- ``rst_cfg_n`` alone aborts the AXI4-Lite transaction in progress (no
+  ``B`` or ``R`` for it) and returns the sampler state to its reset values.
+  It does not reset the core, so ``req_ready`` does not fall with the pin
+  and no footprint is dropped. Counting ``clk_core`` edges from the first
+  ``clk_cfg`` edge at which the pin is seen high, footprints transferred up
+  to edge 5 use the old state. The core then holds ``req_ready`` low until
+  it has drained and copied the reset values, and the first footprint with
+  the reset values can be transferred at edge 10 at the earliest
+  (amravati-tex interface, Configuration reset alone). The slave accepts
+  no write until that sequence has finished.
+- After both are released together, writes are accepted from 12
+  ``clk_core`` edges on (amravati-tex interface, Update sequence timing).
+
+In the constraints each reset pin is bounded by one period of its own
+clock from the pin (``set_max_delay`` without clock latency), and its
+removal at the pin is not timed.
 
 Test
 ----
@@ -329,13 +385,14 @@ top.
      - copy of the flow's final netlist
 
 The parasitics come from OpenROAD's extraction, as sign-off's do, and not
-from the router's own. On run 08 the router's extraction read 51.8 pF of
-wire capacitance from the same rules where OpenROAD's read 46.5 pF, with
-half the coupling capacitance, and flat timing with it gave 19.1 ps of
-setup slack at SS against sign-off's 36.3 ps. OpenROAD's extraction from
-the final DEF gives the same totals as sign-off's parasitics (46.5 pF,
-19.7 pF of it coupling, 16.9 kohm). ASAP7 has one set of rules, so the two
-SPEF files hold the same parasitics.
+from the router's own. We compared the two on run 08 only and did not
+repeat it on run 12. There the router's extraction read 51.8 pF of wire
+capacitance from the same rules where OpenROAD's read 46.5 pF, with half
+the coupling capacitance, and flat timing with it gave 19.1 ps of setup
+slack at SS against sign-off's 36.3 ps. On run 12 the hand-off SPEF is the
+same file as sign-off's parasitics but for its date line (47.1 pF of wire
+capacitance, 20.1 pF of it coupling). ASAP7 has one set of rules, so the
+two SPEF files hold the same parasitics.
 
 The ``set_driving_cell`` lines are left out of the models' constraints,
 because a model writer can count the clock port's driving cell into every
@@ -363,7 +420,7 @@ This is how sign-off reads the block's constraints, whose delays count
 from the clock pin of the register nearest the mean, late for setup and
 early for hold. The arrivals differ between the corners, so there is one
 file for each mode and corner. Each file states its arrivals in a comment,
-and each delay line ends with its sum (for example ``450 + 210.37 late``).
+and each delay line ends with its sum (for example ``450 + 212.03 late``).
 The arrivals are the same in both modes, because the clock gates pass the
 clock in mode ``shift``.
 
@@ -390,8 +447,9 @@ What the views leave out
 
 The banks have a typical view only, which the models and flat timing use
 at both corners with a 10% derate, so every figure that passes through a
-bank is an estimate. These are the block's worst hold at FF (2.9 ps, into
-bank 6 from the fill registers) and the banks' clock arrivals above. No
+bank is an estimate. These are the worst hold into a bank at FF (18.4 ps,
+into bank 6 from the fill registers) and the banks' clock arrivals above.
+The block's worst hold at FF (9.1 ps) does not pass through a bank. No
 port figure passes through a bank, because every port is registered.
 
 Read-in check
@@ -440,11 +498,15 @@ model given as the SS one (in the read-in and against flat timing), an SS
 model without timing groups, the functional SS constraints without their
 setup uncertainty, and a sign-off report without its SS hold figure.
 
-We ran ``make handoff``, ``make handoff-check`` and ``make
-handoff-check-self`` on run 08, with ``HANDOFF_SIGNOFF`` naming that
-run's sign-off. The abstract is 194.022 x 130.14 um with 776 signal pins
-(M4 178, M5 210, M6 178, M7 210) and 111.6 um of M9 open in supply
-columns. Flat timing of the views against sign-off:
+We ran ``make handoff`` and ``make handoff-check`` on run 12, with
+``HANDOFF_SIGNOFF`` naming that run's sign-off, and did not run ``make
+handoff-check-self`` on it. The first check on run 12 failed on two rows
+of the list below that had come within the tolerance (setup at
+``axi_araddr[2]`` at SS and at ``axi_araddr[5]`` at FF). We took them off
+the list, and the comparison step then passed on the same views. The
+abstract is 194.022 x 130.14 um with 776 signal pins (M4 178, M5 210, M6
+178, M7 210) and 111.6 um of M9 open in supply columns. Flat timing of the
+views against sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -453,31 +515,35 @@ columns. Flat timing of the views against sign-off:
      - setup WNS, flat and sign-off (ps)
      - hold WNS, flat and sign-off (ps)
    * - func, SS
-     - 36.3, 36.3
-     - 18.4, 19.3
+     - 37.4, 37.4
+     - 27.5, 27.5
    * - func, FF
-     - 239.5, 239.5
-     - 2.9, 2.9
+     - 238.7, 238.3
+     - 9.5, 9.1
    * - shift, SS
-     - 4814.1, 4814.1
-     - 18.4, 19.3
+     - 4797.2, 4797.2
+     - 27.5, 27.5
    * - shift, FF
-     - 4878.8, 4878.8
-     - 2.9, 2.9
+     - 4869.5, 4869.5
+     - 9.5, 9.1
 
-The hold slack at SS is 0.9 ps lower in flat timing. Its worst path comes
-in at ``fill_data_beat[116]``, whose minimum delay is the mean early
-arrival (177.2 ps) where sign-off takes the early arrival of the one
-register nearest the mean (178.1 ps).
+At FF, setup in mode ``func`` and hold in both modes are 0.4 ps better in
+flat timing. The worst paths come in at the fill data port (setup at
+``fill_data_valid``, hold at ``fill_data_beat[38]``). Their delays count
+from the mean late and early arrival (125.4 and 107.1 ps), where sign-off
+takes the arrival of the one register nearest the mean (125.7 and
+106.6 ps).
 
 Of 1,522 figures at the ports at each corner, the models agree with flat
-timing within 1.3 ps at the outputs and within 5 ps at all inputs but the
-ports below.
+timing within 1.1 ps at the outputs and within 5 ps at all inputs but the
+ports below. At FF the setup needs at ``axi_araddr[2]`` and
+``axi_araddr[4]`` in the model are 5.0 ps above flat timing, just inside
+the tolerance, so a later layout may bring them back onto the list.
 
 Ports outside the models' tolerance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 08, from ``make handoff-check``. A port outside the tolerance that is
+Run 12, from ``make handoff-check``. A port outside the tolerance that is
 not in this list fails the check, and so does a row that no longer
 applies.
 
@@ -491,7 +557,7 @@ applies.
    * - SS
      - ``rst_core_n``
      - setup
-     - Model -114.3 ps, flat 63.0 ps. The model times the reset pin as a
+     - Model -161.0 ps, flat 31.5 ps. The model times the reset pin as a
        recovery check against ``clk_core`` at the block's pin, which takes
        the clock's insertion delay off the need. The constraints bound the
        pin instead by one period without clock latency, which no Liberty
@@ -499,40 +565,34 @@ applies.
    * - SS
      - ``rst_cfg_n``
      - setup
-     - Model -102.1 ps, flat 13.2 ps, for the same reason as
+     - Model -86.6 ps, flat 13.5 ps, for the same reason as
        ``rst_core_n``.
    * - FF
      - ``rst_core_n``
      - setup
-     - Model -74.2 ps, flat 30.8 ps, for the same reason.
+     - Model -96.4 ps, flat 15.2 ps, for the same reason.
    * - FF
      - ``rst_cfg_n``
      - setup
-     - Model -62.9 ps, flat 5.6 ps, for the same reason.
+     - Model -53.8 ps, flat 6.2 ps, for the same reason.
    * - SS
      - ``axi_araddr[2]``
      - hold
-     - Model 39.9 ps, flat 20.1 ps. ASAP7's AO331x1 and OA331x1 have a
-       timing arc for each state of their side inputs. On this path into
-       ``u_cfg.u_slave.rdata_q[0]`` the router's timer, which writes the
-       models, reads their falling arcs 5.7 and 14.0 ps faster than
-       OpenSTA does, so the model asks for more hold than the block needs.
+     - Model 38.1 ps, flat 21.8 ps. ASAP7's AO221x1 and OA331x1 have a
+       timing arc for each state of their side inputs. On the path through
+       an AO221x1, an AO331x1 and an OA331x1 into
+       ``u_cfg.u_slave.rdata_q[0]``, the router's timer, which writes the
+       models, reads the falling arcs of the AO221x1 and the OA331x1 5.0
+       and 13.7 ps faster than OpenSTA does, so the model asks for more
+       hold than the block needs. In flat timing the worst hold path of
+       the port ends at ``u_cfg.u_slave.rdata_q[1]`` instead.
    * - FF
      - ``axi_araddr[2]``
      - hold
-     - Model 32.0 ps, flat 21.3 ps, for the same reason.
-   * - SS
-     - ``axi_araddr[2]``
-     - setup
-     - Model 225.3 ps, flat 220.3 ps. The router's timer reads the OA331x1
-       falling arc on the same path 4.6 ps slower than OpenSTA, so the
-       model asks 5.1 ps more setup.
-   * - FF
-     - ``axi_araddr[5]``
-     - setup
-     - Model 62.0 ps, flat 56.6 ps. The router's timer finds its worst
-       path through another AO331x1 of the read data multiplexer, into
-       ``u_cfg.u_slave.rdata_q[13]``, so the model asks 5.4 ps more setup.
+     - Model 30.8 ps, flat 20.5 ps. On the same path into
+       ``u_cfg.u_slave.rdata_q[0]`` the router's timer reads the falling
+       arcs of the AO221x1 and the OA331x1 2.4 and 7.4 ps faster than
+       OpenSTA does.
 
 Every difference in the list makes the model more pessimistic than flat
 timing, except at the resets, where the model is no substitute for the
@@ -566,3 +626,17 @@ figures from these sources:
      - the lines ``PASS``, ``FAIL`` and ``LISTED`` of compare.rpt
    * - abstract pins and obstructions
      - build/handoff/check/ss.rpt
+   * - insertion delay and skew of the own clock tree check
+     - build/flow/checks/clock_tree_func.rpt
+   * - worst hold into a bank
+     - the ``slack`` lines of timing/func/FF/sta.tsv whose end is a bank
+       pin
+   * - parasitic totals
+     - the ``*D_NET`` totals and coupling capacitors of
+       build/handoff/amravati_tex_ss.spef, against parasitics/SS.spef of
+       the sign-off run
+   * - power and leakage at TT
+     - ``power_mw``, ``macro_power_mw`` and ``leakage_power_mw`` in
+       report.json of the sign-off run
+   * - IR drop per rail
+     - ir/VDD.log and ir/VSS.log of the sign-off run

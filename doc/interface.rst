@@ -297,6 +297,9 @@ releases after two edges of its clock. Minimum lengths:
   reset finishes first. The cycle rule is given below.
 - Both resets together give the same state as a ``rst_core_n`` pulse
   followed by a ``rst_cfg_n`` pulse.
+- With both asserted, ``rst_core_n`` is released at the same edge as
+  ``rst_cfg_n`` or before it. The bench covers only these orders, so a
+  release of ``rst_cfg_n`` ahead of ``rst_core_n`` is not supported.
 - No port accepts a transfer while its domain is in reset, including at
   the edge at which the reset pin falls.
 

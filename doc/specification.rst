@@ -630,7 +630,8 @@ Power
 ~~~~~
 
 The limit of 3% of 0.7 V is 21 mV per rail, with every bank counted at
-4 mW. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the
+4 mW. The drop is computed at 0.7 V; against the 0.63 V of SS the same 3%
+is 18.9 mV. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the
 M8 and M9 mesh, and a macro grid of M5 and M6 straps over each bank. The
 block's supply pins are on M9.
 
