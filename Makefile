@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/layout.mk
 include flow/handoff.mk
+include flow/power.mk
 include tests/unit/unit.mk
 include tools/xcheck.mk
 include model/murphi/model.mk

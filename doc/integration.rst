@@ -77,27 +77,50 @@ implant layers (LVT, SLVT) are blocked over the whole block as well.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off of run 12 counts 63.25 mW at TT on the sustained workload of the
-testbench. Of this, 54.68 mW are the eight banks, each counted at its
-Liberty power plus the 4 mW a bank that the specification sets for IR
-drop (amravati-tex specification, Power), so about 6.8 mW a bank. With
-each bank at 4 mW and nothing else, the block draws about 40.6 mW. That
-figure is an estimate, because the banks have a typical view only.
-Leakage is 1.17 mW at TT.
+Sign-off of run 12 counts 63.25 mW at TT on the testbench's workload run.
+Of this, 54.68 mW are the eight banks, each counted at its Liberty power
+plus the 4 mW a bank that the specification sets for IR drop
+(amravati-tex specification, Power), so about 6.8 mW a bank.
 
-.. Rows for SS and FF go above and below the TT row.
+The top's budget takes each bank at exactly 4 mW. ``make power-corners``
+(scripts/power_activity.py and scripts/power_corners.tcl) simulates the
+workload run on run 12's routed netlist, keeps the 3,824 cycles of the
+sustained window that the bench measures, and reports the cells' power at
+each corner in a session of its own, with the flow's SPEF. The banks are
+then added at 4 mW each:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - cells (internal, switching, leakage)
+     - leakage of the cells
      - per instance, banks at 4 mW
-     - leakage
      - 96 instances
-   * - TT
-     - 40.6 mW (estimate)
-     - 1.17 mW
-     - 3.90 W (estimate)
+   * - SS (0.63 V, 100 C)
+     - 8.79 mW
+     - 1.08 mW
+     - 40.8 mW
+     - 3.92 W
+   * - TT (0.7 V, 25 C)
+     - 9.49 mW
+     - 0.14 mW
+     - 41.5 mW
+     - 3.98 W
+   * - FF (0.77 V, 0 C)
+     - 12.39 mW
+     - 0.08 mW
+     - 44.4 mW
+     - 4.26 W
+
+These are estimates. The banks have a typical view only and stand at the
+specification's planning figure, glitches are left out (no gate delays in
+the simulation), one SPEF serves all three corners, and the workload is
+mostly hits (23 line fills), so traffic with more misses draws more in the
+banks and the fill path. The kit's fast library is at 0 C, so no corner
+gives fast and hot leakage together. At TT the script agrees with the
+sign-off's figure to 0.1% when both average the whole run (63.32 against
+63.25 mW, banks counted as the sign-off counts them).
 
 The static IR drop at the block's M9 supply pins is 5.75 mV on ``VDD`` and
 5.54 mV on ``VSS`` (sign-off, banks at Liberty power plus 4 mW). Sign-off
@@ -635,8 +658,10 @@ figures from these sources:
      - the ``*D_NET`` totals and coupling capacitors of
        build/handoff/amravati_tex_ss.spef, against parasitics/SS.spef of
        the sign-off run
-   * - power and leakage at TT
-     - ``power_mw``, ``macro_power_mw`` and ``leakage_power_mw`` in
-       report.json of the sign-off run
+   * - power at TT as the sign-off counts it
+     - ``power_mw`` and ``macro_power_mw`` in report.json of the sign-off
+       run
+   * - power and leakage per corner, banks at 4 mW
+     - build/power/power_corners.rpt of ``make power-corners``
    * - IR drop per rail
      - ir/VDD.log and ir/VSS.log of the sign-off run

@@ -1,0 +1,45 @@
+# POWER PER CORNER
+# The sustained workload runs on the routed netlist in the simulator, which
+# dumps the activity of the window that the bench measures. Each corner then
+# reads the final DEF, the flow's SPEF and that dump in its own OpenROAD
+# session, the three side by side on one thread each. The layout is read as
+# it stands and is not rebuilt here, so a missing file fails the target.
+# Another layout is given as FINAL_NETLIST, FINAL_DEF and FINAL_SPEF.
+POWER_DIR := build/power
+POWER_CORNERS := SS TT FF
+POWER_SCOPE := amravati_tex_tb/dut
+POWER_VCD := $(POWER_DIR)/activity/workload.vcd
+# Each texel bank counts at the specification's figure for full rate, and
+# the chip carries 96 copies of the block.
+BANK_MW := 4.0
+INSTANCES := 96
+
+.PHONY: power-activity power-corners
+
+power-activity:
+	@test -s "$(FINAL_NETLIST)" || { echo "power: FAIL, no routed netlist at '$(FINAL_NETLIST)'"; exit 1; }
+	SIMULATE='$(SIMULATE)' python3 scripts/power_activity.py $(FINAL_NETLIST) $(POWER_DIR)/activity
+
+power-corners: power-activity
+	@for file in $(FINAL_DEF) $(FINAL_SPEF); do \
+	  test -s "$$file" || { echo "power: FAIL, no layout file '$$file'"; exit 1; }; done
+	@start=$$(date +%s); pids=""; \
+	for corner in $(POWER_CORNERS); do \
+	  CORNER=$$corner LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) MODE_SDC=constraints/func.sdc \
+	    VCD=$(POWER_VCD) VCD_SCOPE=$(POWER_SCOPE) BANK_MW=$(BANK_MW) INSTANCES=$(INSTANCES) \
+	    REPORT=$(POWER_DIR)/power_$$corner.rpt \
+	    openroad -threads 1 -exit -no_init scripts/power_corners.tcl > $(POWER_DIR)/power_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	{ printf '%-6s %11s %12s %10s %11s %15s %12s %9s\n' corner internal_mw switching_mw leakage_mw \
+	    cells_mw banks_liberty_mw total_mw total_w; \
+	  for corner in $(POWER_CORNERS); do head -n 1 $(POWER_DIR)/power_$$corner.rpt || status=1; done; \
+	  echo; \
+	  echo "Cells exclude the banks. total_mw counts each bank at $(BANK_MW) mW in place of its Liberty power,"; \
+	  echo "and total_w is that for $(INSTANCES) instances."; \
+	  for corner in $(POWER_CORNERS); do tail -n +3 $(POWER_DIR)/power_$$corner.rpt; done; \
+	} > $(POWER_DIR)/power_corners.rpt; \
+	cat $(POWER_DIR)/power_corners.rpt; \
+	echo "power: $(POWER_CORNERS) in $$(( $$(date +%s) - start )) s, report $(POWER_DIR)/power_corners.rpt"; \
+	exit $$status
