@@ -177,3 +177,13 @@ stayed within its 2%.
      - 0
      - 14,977 (57,793 placed cells, sign-off)
      - 07
+   * - 13
+     - release 1.0: ``make signoff``, ``--release`` and ``make handoff handoff-check`` from a clean checkout (on 191d6ea); layout identical to run 12
+     - whole sign-off and release run, PASS; own checks and read-in check pass
+     - +37.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,977 (57,793 placed cells, sign-off)
+     - 08
