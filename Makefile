@@ -1,5 +1,23 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
+# SPEED GRADE
+# The released 1.0 GHz block (1g0) is built by default. SPEED_GRADE=1g1
+# builds the 1.1 GHz grade from the same RTL, outline and pins, with its own
+# row of the constraints, synthesis and flow settings, sign-off configuration
+# and build folder. Every result of a grade lies under GRADE_BUILD.
+export SPEED_GRADE ?= 1g0
+ifeq ($(SPEED_GRADE),1g0)
+LEVEL := amravati_tex
+GRADE_BUILD := build
+export FLOW_VARIANT := base
+else ifeq ($(SPEED_GRADE),1g1)
+LEVEL := amravati_tex_1g1
+GRADE_BUILD := build/1g1
+export FLOW_VARIANT := 1g1
+else
+$(error SPEED_GRADE is 1g0 or 1g1, not '$(SPEED_GRADE)')
+endif
+
 .PHONY: all
 all: ci-flow
 
@@ -8,6 +26,7 @@ include flow/flow.mk
 include flow/layout.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/footprint.mk
 include tests/unit/unit.mk
 include tools/xcheck.mk
 include model/murphi/model.mk
@@ -30,5 +49,5 @@ signoff-ci:
 .PHONY: signoff
 
 signoff: layout
-	signoff run signoff/amravati_tex.toml --out build/signoff/amravati_tex; \
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL); \
 	  status=$$?; $(MAKE) --no-print-directory layout-checks xcheck-netlist xcheck-routed || status=1; exit $$status

@@ -1,6 +1,27 @@
+# SPEED GRADES
+# Periods and functional port budgets in ps, one row for each grade of the
+# block. SPEED_GRADE, a Tcl or environment variable, picks the row, and the
+# released 1.0 GHz grade is the default. The 1.1 GHz grade keeps each
+# budget's share of the period, since the partitions across every port move
+# to the same grade.
+set speed_grades {
+  1g0 {core 1000 cfg 2000 request 450 result 400 fill_request 500 fill_data 550 axi 800}
+  1g1 {core 909 cfg 1818 request 409 result 364 fill_request 455 fill_data 500 axi 727}
+}
+if {[info exists SPEED_GRADE]} {
+  set speed_grade $SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 1g0
+}
+set grade [dict get $speed_grades $speed_grade]
+
 # CLOCKS
-create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
-create_clock -name clk_cfg -period 2000 -waveform {0 1000} [get_ports clk_cfg]
+set core_period [dict get $grade core]
+set cfg_period [dict get $grade cfg]
+create_clock -name clk_core -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -31,35 +52,40 @@ set cfg_edge [at_mean_arrival clk_cfg]
 
 # FOOTPRINT REQUEST
 set request_in [get_ports {req_valid req_dir_* req_ddx_* req_ddy_*}]
-set_input_delay {*}$core_edge -max 450 $request_in
+set request_budget [dict get $grade request]
+set_input_delay {*}$core_edge -max $request_budget $request_in
 set_input_delay {*}$core_edge -min 0 $request_in
-set_output_delay {*}$core_edge -max 450 [get_ports req_ready]
+set_output_delay {*}$core_edge -max $request_budget [get_ports req_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports req_ready]
 
 # RESULT
-set_input_delay {*}$core_edge -max 400 [get_ports res_ready]
+set result_budget [dict get $grade result]
+set_input_delay {*}$core_edge -max $result_budget [get_ports res_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
-set_output_delay {*}$core_edge -max 400 [get_ports {res_valid res_rgba*}]
+set_output_delay {*}$core_edge -max $result_budget [get_ports {res_valid res_rgba*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_rgba*}]
 
 # FILL REQUEST
-set_input_delay {*}$core_edge -max 500 [get_ports fill_req_ready]
+set fill_request_budget [dict get $grade fill_request]
+set_input_delay {*}$core_edge -max $fill_request_budget [get_ports fill_req_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports fill_req_ready]
-set_output_delay {*}$core_edge -max 500 [get_ports {fill_req_valid fill_req_addr*}]
+set_output_delay {*}$core_edge -max $fill_request_budget [get_ports {fill_req_valid fill_req_addr*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {fill_req_valid fill_req_addr*}]
 
 # FILL DATA
-set_input_delay {*}$core_edge -max 550 [get_ports {fill_data_valid fill_data_beat*}]
+set fill_data_budget [dict get $grade fill_data]
+set_input_delay {*}$core_edge -max $fill_data_budget [get_ports {fill_data_valid fill_data_beat*}]
 set_input_delay {*}$core_edge -min 0 [get_ports {fill_data_valid fill_data_beat*}]
-set_output_delay {*}$core_edge -max 550 [get_ports fill_data_ready]
+set_output_delay {*}$core_edge -max $fill_data_budget [get_ports fill_data_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports fill_data_ready]
 
 # AXI4-LITE
 set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_input_delay {*}$cfg_edge -max 800 $axi_in
+set axi_budget [dict get $grade axi]
+set_input_delay {*}$cfg_edge -max $axi_budget $axi_in
 set_input_delay {*}$cfg_edge -min 0 $axi_in
-set_output_delay {*}$cfg_edge -max 800 $axi_out
+set_output_delay {*}$cfg_edge -max $axi_budget $axi_out
 set_output_delay {*}$cfg_edge -min 0 $axi_out
 
 # SCAN
@@ -83,13 +109,13 @@ if {![info exists ::env(SCAN_PINS_FREE)]} {
 # The reset pins are asynchronous. Each is bounded by one period of its own
 # clock from the pin, through the synchronizer's clear, to the port gates and
 # registers, so that a falling reset closes every ready before the next edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 
 # Removal at an outside pin is not timed; the synchronizer takes the release.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Bounded by one clk_cfg period, as rst_core_n is by one clk_core period.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]
 
 # Removal at an outside pin is not timed; the synchronizer takes the release.
 set_false_path -hold -from [get_ports rst_cfg_n]

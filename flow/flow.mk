@@ -4,8 +4,8 @@
 # when its own inputs or an earlier stage change. The configuration, the
 # cell list below and the constraints are read by every stage, so a change
 # there starts again from the floorplan.
-FLOW_WORK := build/flow/orfs
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/amravati_tex/base
+FLOW_WORK := $(GRADE_BUILD)/flow/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/amravati_tex/$(FLOW_VARIANT)
 FLOW_SETTINGS := flow/config.mk flow/flow.mk constraints/func.sdc $(addprefix flow/scripts/, \
   scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SETTINGS := flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
@@ -58,12 +58,12 @@ check-floorplan: $(PLACED_DEF)
 
 # EARLY SIGN-OFF
 early: $(PLACED_DEF)
-	signoff run signoff/amravati_tex.toml --early $(PLACED_DEF) --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(GRADE_BUILD)/signoff/early
 
 # PICTURES
 pictures: $(PLACED_DEF)
-	mkdir -p build/flow/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/build/flow/pictures/placement.png \
+	mkdir -p $(GRADE_BUILD)/flow/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/$(GRADE_BUILD)/flow/pictures/placement.png \
 	  openroad -exit -no_init flow/scripts/picture.tcl
 
 # CI

@@ -3,7 +3,7 @@
 # Each corner's timing model comes from a router session of its own with
 # only that corner's Liberty loaded: with both corners loaded, the fast model
 # takes the slow clock-to-output and hides hold misses at the top.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(GRADE_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
 HANDOFF_RUN = $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -no_init -exit
@@ -142,7 +142,7 @@ $(HANDOFF_DIR)/amravati_tex_%.lib: $(HANDOFF_DB_DEP) $(HANDOFF_DIR)/amravati_tex
 # flat figures with sign-off's (HANDOFF_SIGNOFF names the sign-off run's
 # --out folder) and the models with flat timing at every port, against the
 # list of known exceptions in the integration notes.
-HANDOFF_SIGNOFF := build/signoff/amravati_tex
+HANDOFF_SIGNOFF := build/signoff/$(LEVEL)
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_NOTES := doc/integration.rst
 HANDOFF_CHECK = KIT_LEFS="$(HANDOFF_LEFS)" VIEW_NETLIST=$(HANDOFF_DIR)/amravati_tex.v \

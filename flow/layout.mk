@@ -51,9 +51,9 @@ layout: $(FINAL_GDS)
 
 # LAYOUT CHECKS
 # Each check reads the final DEF and the flow's own SPEF in OpenROAD, writes
-# its report under build/flow/checks and fails make on a miss. The shift
+# its report under the grade's flow/checks and fails make on a miss. The shift
 # simulation takes the simulator's command from SIMULATE.
-CHECKS_DIR := build/flow/checks
+CHECKS_DIR := $(GRADE_BUILD)/flow/checks
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 CHECK_RUN = openroad -threads $(THREADS) -exit -no_init
 
@@ -97,8 +97,8 @@ scan-shift-self-check: $(FINAL_NETLIST)
 
 # PICTURES
 final-picture: $(FINAL_DEF)
-	mkdir -p build/flow/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=build/flow/pictures/layout.png \
+	mkdir -p $(GRADE_BUILD)/flow/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(GRADE_BUILD)/flow/pictures/layout.png \
 	  openroad -exit -no_init flow/scripts/picture.tcl
 
 # The pictures that runs/ keeps. They read a DEF, because the installed

@@ -5,13 +5,15 @@
 # session, the three side by side on one thread each. The layout is read as
 # it stands and is not rebuilt here, so a missing file fails the target.
 # Another layout is given as FINAL_NETLIST, FINAL_DEF and FINAL_SPEF.
-POWER_DIR := build/power
+POWER_DIR := $(GRADE_BUILD)/power
 POWER_CORNERS := SS TT FF
 POWER_SCOPE := amravati_tex_tb/dut
 POWER_VCD := $(POWER_DIR)/activity/workload.vcd
-# Each texel bank counts at the specification's figure for full rate, and
-# the chip carries 96 copies of the block.
-BANK_MW := 4.0
+# Each texel bank counts at the specification's figure for full rate at its
+# grade's clock, and the chip carries 96 copies of the block.
+BANK_MW_1g0 := 4.0
+BANK_MW_1g1 := 4.4
+BANK_MW := $(BANK_MW_$(SPEED_GRADE))
 INSTANCES := 96
 
 .PHONY: power-activity power-corners
