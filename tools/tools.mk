@@ -19,7 +19,7 @@ export ROUTER_HOLD_ARGS := -hold_missed_only
 SIMULATE := poppy sim --threads 1 --build-threads 1 --seed 1 -nospecify -f
 
 # SYNTHESIS
-SYNTH_DIR := build/flow/synth
+SYNTH_DIR := $(GRADE_BUILD)/flow/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/amravati_tex.v
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
@@ -39,7 +39,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 # the placed one. The scan outputs are taken off all three and scan_en is
 # held at 0. eqcheck refuses paths through links, so it runs in the build
 # folder's real path.
-EQUIV_DIR := build/flow/eqcheck
+EQUIV_DIR := $(GRADE_BUILD)/flow/eqcheck
 EQUIV_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \

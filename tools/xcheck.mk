@@ -5,9 +5,9 @@
 # XCHECK_DIR can name another RTL folder and its own build folder, such as a
 # copy with one reset removed, and XCHECK_ROUTED_NETLIST another netlist.
 FLOW_HOME ?= /opt/orfs/flow
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(GRADE_BUILD)/xcheck
 XCHECK_RTL := rtl
-XCHECK_NETLIST := build/flow/synth/amravati_tex.v
+XCHECK_NETLIST := $(SYNTH_NETLIST)
 XCHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 XCHECK_CELLS := $(sort $(wildcard $(XCHECK_KIT)/stdcell/asap7sc7p5t_*_RVT_*.v))
 XCHECK_SIM := poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top tb_xcheck
