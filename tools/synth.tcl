@@ -40,8 +40,23 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# SPEED GRADE 1G1
+# The walker, setup and accumulator units hold the block's adder, divider and
+# product chains, which the released layout left 40 to 54 ps short at this
+# grade's clock. Their registers' paths get 40 ps less time here, so that
+# synthesis builds their carries as wider prefix networks, and the longest
+# effort recovers area elsewhere. With 80 ps the cells grew 2.6% and the
+# placed utilization passed the floorplan's 60%.
+set effort high
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "1g1"} {
+  foreach unit {u_walker u_setup u_accum} {
+    set_path_margin 40 -to [get_cells $unit.*]
+  }
+  set effort max
+}
+
 # SYNTHESIS
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 write_netlist $out_dir/amravati_tex.v
 report_results > $out_dir/results.txt
