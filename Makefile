@@ -35,13 +35,21 @@ include model/murphi/model.mk
 # The README's test command. The cache models (make model) run outside it.
 .PHONY: ci model-test signoff-ci
 
-ci: model-test signoff-ci unit xcheck ci-flow
+ci: model-test signoff-ci unit xcheck ci-flow ci-grade
 
 model-test:
 	python3 -m unittest discover -s model
 
 signoff-ci:
 	signoff run signoff/amravati_tex.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The 1.1 GHz grade: its design description and the bench at its period,
+# then its flow through global placement with the floorplan and scan check,
+# early sign-off and the equivalence proof.
+.PHONY: ci-grade
+ci-grade:
+	signoff run signoff/amravati_tex_1g1.toml --only design,bench --out build/signoff/ci_1g1
+	$(MAKE) --no-print-directory ci-flow SPEED_GRADE=1g1
 
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the

@@ -113,3 +113,26 @@ runs-picture: $(PICTURE_DEF)
 	PICTURE=runs/layout.png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) flow/scripts/picture.tcl
 	PICTURE=runs/placement_units.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
 	PICTURE=runs/clock_tree.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
+
+# RELEASED LAYOUT AT THIS GRADE
+# The released 1.0 GHz layout (make layout with no SPEED_GRADE) timed by
+# sign-off against this grade's constraints, then every endpoint that misses
+# setup at SS and FF, by unit and path group, with the threshold voltage of
+# the cells on its path. The layout is read as it stands.
+RELEASED_RESULTS := build/flow/orfs/results/asap7/amravati_tex/base
+RELEASED_TIMING := build/signoff/$(LEVEL)_released
+RELEASED_REPORTS := $(GRADE_BUILD)/released
+
+.PHONY: timing-released
+
+timing-released:
+	@test -s $(RELEASED_RESULTS)/6_final.def || { echo "timing-released: FAIL, no released layout in $(RELEASED_RESULTS)"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --only timing -D layout=$(RELEASED_RESULTS) --out $(RELEASED_TIMING) \
+	  > $(RELEASED_TIMING).log 2>&1; grep -E '^(PASS|FAIL)|fail ' $(RELEASED_TIMING).log
+	mkdir -p $(RELEASED_REPORTS)
+	status=0; for corner in SS FF; do \
+	  CORNER=$$corner MODE=func LAYOUT_DEF=$(RELEASED_RESULTS)/6_final.def SPEF=$(RELEASED_TIMING)/parasitics/$$corner.spef \
+	    MODE_SDC=constraints/func.sdc REPORT=$(RELEASED_REPORTS)/failing_func_$$corner.rpt \
+	    $(CHECK_RUN) scripts/report_failing_endpoints.tcl > $(RELEASED_REPORTS)/failing_func_$$corner.log 2>&1 || status=1; \
+	  head -n 12 $(RELEASED_REPORTS)/failing_func_$$corner.rpt || status=1; \
+	done; exit $$status
