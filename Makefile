@@ -35,7 +35,17 @@ include model/murphi/model.mk
 # The README's test command. The cache models (make model) run outside it.
 .PHONY: ci model-test signoff-ci
 
-ci: model-test signoff-ci unit xcheck ci-flow ci-grade
+# Three streams side by side: the checks of the RTL, the 1.0 GHz flow and
+# the 1.1 GHz grade. Each prints its output when it ends.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-checks ci-flow-released ci-grade
+
+.PHONY: ci-checks ci-flow-released
+ci-checks:
+	$(MAKE) --no-print-directory -j 1 model-test signoff-ci unit xcheck
+
+ci-flow-released:
+	$(MAKE) --no-print-directory -j 1 ci-flow
 
 model-test:
 	python3 -m unittest discover -s model
@@ -49,7 +59,7 @@ signoff-ci:
 .PHONY: ci-grade
 ci-grade:
 	signoff run signoff/amravati_tex_1g1.toml --only design,bench --out build/signoff/ci_1g1
-	$(MAKE) --no-print-directory ci-flow SPEED_GRADE=1g1
+	$(MAKE) --no-print-directory -j 1 ci-flow SPEED_GRADE=1g1
 
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the

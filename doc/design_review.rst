@@ -253,3 +253,64 @@ that changed the design or its flow.
        more on the extracted routed layout (specification, Timing
        budgets).
      - runs 10 to 12: +9.1 ps at FF in both modes
+
+Review of the 1.1 GHz grade plan
+--------------------------------
+
+The plan for the 1.1 GHz grade (specification, Speed grade 1.1 GHz) was
+read against the requirements and the grade's limits by a reviewer who
+had no part in it, hunting faults against the budgets. The plan and
+limits were fixed as below before any layout of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 909 ps the setup unit's divider steps reach about -54 ps and the
+       accumulator's steps about -49 ps, worse than the walker loop
+       (-46 ps), yet the plan named only the loop's add.
+     - high
+     - List every failing endpoint of the released layout by unit first.
+       Synthesis margin on the walker, setup and accumulator units, whose
+       adds, subtracts and products fail.
+     - run 14: 751 failing endpoints by unit and register; the grade's
+       whole sign-off (run 18)
+   * - G2
+     - A design-wide adder remap can add about 20% of cell area. In the
+       fixed core that puts starting utilization past 60%, far from 54%.
+     - medium
+     - The margin only on the three units, and the grade's synthesized
+       cell area within about 5% of 1.0's, checked before layout.
+     - runs 15 to 17: +1.5% of cells (13,462.9 um2 with banks); the
+       utilization check, which failed run 15 at 60.2% and passes the
+       grade at 59.8%
+   * - G3
+     - The limits capped only the die area, so a 200 x 126.4 um die would
+       pass at 25,280 um2 and no longer fit the 1.0 slot.
+     - medium
+     - Die width and height goals at the released die. The grade's
+       abstract, DEF pins, banks and supply pins are compared with 1.0's.
+     - sign-off goals of the grade; ``make footprint-check``, which fails
+       on a pin moved by one track (``make footprint-check-self``)
+   * - G4
+     - The reset pins stayed bounded by 1000 and 2000 ps, so a 950 ps
+       reset path reaches the port gates after the next 909 ps edge and a
+       transfer can complete as reset falls.
+     - medium
+     - The reset bounds follow the grade's periods, 909 and 1818 ps, in
+       the functional constraints and the integration notes.
+     - the grade's sign-off checks sdc, constrained and exceptions; the
+       integration notes, Speed grades
+   * - G5
+     - The limits scaled the shift mode's port budgets too, below the
+       released ones, although shift stays at 100 MHz.
+     - low
+     - Shift mode keeps the released budgets; its constraints have no
+       grade.
+     - the grade's sign-off check sdc in mode ``shift``

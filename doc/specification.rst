@@ -635,6 +635,65 @@ is 18.9 mV. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the
 M8 and M9 mesh, and a macro grid of M5 and M6 straps over each bank. The
 block's supply pins are on M9.
 
+Speed grade 1.1 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The block has a second speed grade for the cluster's faster bin. It is the
+same RTL, hardened again with ``clk_core`` at 909 ps and ``clk_cfg`` at
+1818 ps, in the same die with the same pins, pin order, bank places and
+supply pins, so that the top can take either grade's abstract. Make's
+``SPEED_GRADE`` selects it (``1g1``; the default ``1g0`` is the released
+1.0 GHz block), and its sign-off level is ``amravati_tex_1g1``.
+
+The partitions across every functional port move to the same grade, so
+each functional port budget keeps its share of the period, rounded to the
+picosecond. Scan shift stays at 100 MHz, so shift mode keeps the released
+budgets. The reset pins are bounded by one period of their own clock, so
+that a falling reset still closes every ready before the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk_core``, ``clk_cfg`` period
+     - 1000, 2000 ps
+     - 909, 1818 ps
+   * - request in, ``req_ready`` out (45%)
+     - 450 ps
+     - 409 ps
+   * - result out, ``res_ready`` in (40%)
+     - 400 ps
+     - 364 ps
+   * - fill request out, ``fill_req_ready`` in (50%)
+     - 500 ps
+     - 455 ps
+   * - fill data in, ``fill_data_ready`` out (55%)
+     - 550 ps
+     - 500 ps
+   * - AXI4-Lite each way, against ``clk_cfg`` (40%)
+     - 800 ps
+     - 727 ps
+   * - ``rst_core_n``, ``rst_cfg_n`` (``set_max_delay``)
+     - 1000, 2000 ps
+     - 909, 1818 ps
+   * - bank power at full rate
+     - 4 mW
+     - 4.4 mW
+
+Uncertainty, derates, the 8 ps of own hold margin, insertion delay and
+skew, the SLVT share, IR drop and the throughput per cycle are as at
+1.0 GHz. At 909 ps a stage has about 835 ps of logic and wire after
+uncertainty and derate, 85 ps less than at 1.0 GHz. The released layout
+timed at the grade's clock missed setup by up to 54 ps, only on register
+paths inside the walker, setup and accumulator units and by under 30 ps
+in the filter and address unit. Synthesis of the grade therefore gives
+those three units' registers 40 ps of extra setup margin, so that their
+adds, subtracts and products get wider carry networks. The grade's cells
+may grow by at most 5% over 1.0's, because the core is fixed and placement
+must stay within the floorplan's utilization.
+
 
 Test
 ----
