@@ -1,27 +1,20 @@
 # SPEED GRADES
 # Periods and functional port budgets in ps, one row for each grade of the
-# block. SPEED_GRADE, a Tcl or environment variable, picks the row, and the
-# released 1.0 GHz grade is the default. The 1.1 GHz grade keeps each
-# budget's share of the period, since the partitions across every port move
-# to the same grade.
+# block. The environment variable SPEED_GRADE picks the row, and the released
+# 1.0 GHz grade is the default. The 1.1 GHz grade keeps each budget's share
+# of the period, since the partitions across every port move to the same
+# grade.
 set speed_grades {
   1g0 {core 1000 cfg 2000 request 450 result 400 fill_request 500 fill_data 550 axi 800}
   1g1 {core 909 cfg 1818 request 409 result 364 fill_request 455 fill_data 500 axi 727}
 }
-if {[info exists SPEED_GRADE]} {
-  set speed_grade $SPEED_GRADE
-} elseif {[info exists ::env(SPEED_GRADE)]} {
-  set speed_grade $::env(SPEED_GRADE)
-} else {
-  set speed_grade 1g0
-}
-set grade [dict get $speed_grades $speed_grade]
+set grade [dict get $speed_grades [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "1g0"}]]
 
 # CLOCKS
 set core_period [dict get $grade core]
 set cfg_period [dict get $grade cfg]
-create_clock -name clk_core -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk_core]
-create_clock -name clk_cfg -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports clk_cfg]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -19,7 +19,26 @@ set kept {}
 set edges {}
 set switches {}
 set branch keep
+set grade_values {}
+set grade_table {}
 foreach line $block_lines {
+  # The grade's row of periods and budgets is written out as numbers.
+  if {$line eq "# SPEED GRADES"} {
+    set branch grade
+    continue
+  }
+  if {$branch eq "grade"} {
+    if {$line eq ""} {
+      set branch keep
+    } elseif {![regexp {^\s*#} $line]} {
+      append grade_table $line \n
+    }
+    continue
+  }
+  if {[regexp {^set (\w+) \[dict get \$grade (\w+)\]$} $line -> name key]} {
+    dict set grade_values $name $key
+    continue
+  }
   if {[regexp {^if \{!\[info exists ::env\((\w+)\)\]\} \{$} $line -> name]} {
     lappend switches $name
     set branch unwrap
@@ -47,6 +66,20 @@ foreach line $block_lines {
     continue
   }
   lappend kept $line
+}
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "1g0"}]
+if {$grade_table ne ""} {
+  set reader [interp create -safe]
+  $reader eval [list array set env [list SPEED_GRADE $speed_grade]]
+  $reader eval $grade_table
+  set grade [$reader eval {set grade}]
+  interp delete $reader
+  dict for {name key} $grade_values {
+    if {![dict exists $grade $key]} {
+      error "$::env(MODE_SDC): grade $speed_grade has no $key"
+    }
+    set kept [lmap line $kept {regsub -all "\\\$$name\\M" $line [dict get $grade $key]}]
+  }
 }
 foreach line $kept {
   if {[regexp {::env|at_mean_arrival|mean_clock_arrival|^\s*(source|if)\M|/opt/} $line]} {
@@ -173,8 +206,9 @@ proc with_additions {lines block} {
   while {[lindex $lines $end] eq ""} {
     incr end -1
   }
-  set result [list "# Constraints of mode $mode at $corner for the routed amravati_tex, written by" \
-    "# flow/scripts/handoff_sdc.tcl from $::env(MODE_SDC) and the final layout." ""]
+  set result [list "# Constraints of mode $mode at $corner for the routed amravati_tex, speed grade" \
+    "# $::speed_grade, written by flow/scripts/handoff_sdc.tcl from $::env(MODE_SDC)" \
+    "# and the final layout." ""]
   foreach line [lrange $lines 0 $end] {
     lappend result $line
   }
