@@ -22,3 +22,26 @@ amravati_tex,setup_slack_ns,0.036255
 amravati_tex,synth_cells,50247
 amravati_tex,timed_endpoints,49240
 amravati_tex,wire_length_um,320877
+amravati_tex_1g1,bench_fill_probes_per_cycle,0.7354
+amravati_tex_1g1,bench_iso_cycles_per_footprint,2
+amravati_tex_1g1,bench_quad_corner_lines_in_flight,16
+amravati_tex_1g1,bench_seam_probes_per_cycle,1
+amravati_tex_1g1,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_1g1,bench_stride2_x_lines_in_flight,8
+amravati_tex_1g1,bench_stride4_x_lines_in_flight,8
+amravati_tex_1g1,bench_stride4_y_lines_in_flight,8
+amravati_tex_1g1,bench_workload_from_ns,1448.3
+amravati_tex_1g1,bench_workload_to_ns,4928.1
+amravati_tex_1g1,cell_area_um2,9495.66
+amravati_tex_1g1,core_area_um2,16058.8
+amravati_tex_1g1,die_area_um2,25250
+amravati_tex_1g1,excepted_endpoints,24
+amravati_tex_1g1,exceptions,11
+amravati_tex_1g1,hold_slack_ns,0.009313
+amravati_tex_1g1,max_delays_ns,12.727
+amravati_tex_1g1,period_ns,0.909
+amravati_tex_1g1,power_mw,69.5066
+amravati_tex_1g1,setup_slack_ns,0.036826
+amravati_tex_1g1,synth_cells,52166
+amravati_tex_1g1,timed_endpoints,49792
+amravati_tex_1g1,wire_length_um,327130
