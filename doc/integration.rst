@@ -360,6 +360,110 @@ The block has eight scan chains between ``scan_in[7:0]`` and
 ``scan_en`` and ``scan_mode`` high. ``scan_out`` is low whenever
 ``scan_en`` is low.
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL: the released 1.0 GHz
+block and a 1.1 GHz grade for the cluster's faster bin (specification,
+Speed grade 1.1 GHz). Both have the same die, pins, pin order, bank places
+and supply pins, and the same module name, so the top places either grade
+in the same slot and reads the other grade's views in place of the first.
+``make footprint-check`` compares the two grades' final DEFs and abstracts
+and passes only if they are equal. Each grade's views are built by ``make
+handoff SPEED_GRADE=1g0`` (build/handoff) or ``SPEED_GRADE=1g1``
+(build/1g1/handoff), with the same file names. A cluster must use one
+grade's netlist, models, parasitics and constraints together.
+
+The top takes the grade's periods and port budgets from the grade's
+constraints. Everything else above holds for both grades: the clock
+relation, insertion delay and skew limits, the reset rules and the
+routing over the block. Figures of the 1.1 GHz grade are from run 18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz (run 12)
+     - 1.1 GHz (run 18)
+   * - ``clk_core``, ``clk_cfg`` period
+     - 1000, 2000 ps
+     - 909, 1818 ps
+   * - request, result, fill request, fill data, AXI4-Lite budgets
+     - 450, 400, 500, 550, 800 ps
+     - 409, 364, 455, 500, 727 ps
+   * - reset pins, bound without clock latency
+     - 1000, 2000 ps
+     - 909, 1818 ps
+   * - ``clk_core`` mean arrival, SS and FF
+     - 195.3, 116.2 ps
+     - 191.1, 114.7 ps
+   * - ``clk_cfg`` mean arrival, SS and FF
+     - 121.4, 71.7 ps
+     - 128.4, 75.4 ps
+   * - ``clk_core`` insertion delay and skew at SS, every register and
+       bank pin (own check)
+     - 239.3, 52.9 ps
+     - 221.7, 26.9 ps
+   * - ``clk_cfg`` may arrive late, early against ``clk_core`` (FF)
+     - 84.3, 12.4 ps
+     - 68.7, 14.5 ps
+   * - hold need at FF: request, result, fill request, fill data,
+       AXI4-Lite, scan
+     - 86.7, 75.0, 66.5, 89.1, 47.9, 88.7 ps
+     - 85.4, 72.3, 78.8, 87.4, 49.7, 82.0 ps
+   * - power on the sustained workload, banks at full rate
+     - 4 mW a bank
+     - 4.4 mW a bank
+
+The window for ``clk_cfg`` is narrower at the faster grade: the top must
+keep it between 14.5 ps early and 68.7 ps late against ``clk_core`` at
+the block's pins, at FF, from the same two hold paths as at 1.0 GHz. A top
+that takes both grades keeps the window of the 1.1 GHz grade, which lies
+inside the 1.0 GHz one.
+
+Ports outside the models' tolerance, 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18, from ``make handoff-check SPEED_GRADE=1g1``. As at 1.0 GHz, a port
+outside the tolerance that is not in this list fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -121.1 ps, flat 53.7 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the 1.0 GHz grade).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -86.7 ps, flat 21.4 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -76.6 ps, flat 29.7 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -53.2 ps, flat 10.1 ps, for the same reason.
+
+Three ports of the 1.1 GHz grade are outside the tolerance without a
+known cause, so the grade's read-in check fails on them and they stay
+open: ``req_valid`` (setup model 120.6 ps against flat 113.3 ps at SS and
+63.4 against 57.1 ps at FF, hold need 112.4 against 119.4 ps at SS and
+68.5 against 73.9 ps at FF) and ``fill_req_ready`` (setup 129.4 against
+136.1 ps at SS). At ``req_valid`` the model is up to 7.3 ps optimistic
+for setup and 7.0 ps for hold, so the top must add that margin at that
+port until the cause is found. ``axi_araddr[2]``, listed at 1.0 GHz, is
+within the tolerance at this grade.
+
 Hand-off views
 --------------
 

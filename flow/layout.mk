@@ -109,10 +109,15 @@ final-picture: $(FINAL_DEF)
 PICTURE_DEF := $(FINAL_DEF)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) openroad -exit -no_init
 
+# The 1.1 GHz grade's pictures carry the grade in their names.
+PICTURE_SUFFIX_1g0 :=
+PICTURE_SUFFIX_1g1 := _1g1
+PICTURE_SUFFIX := $(PICTURE_SUFFIX_$(SPEED_GRADE))
+
 runs-picture: $(PICTURE_DEF)
-	PICTURE=runs/layout.png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) flow/scripts/picture.tcl
-	PICTURE=runs/placement_units.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
-	PICTURE=runs/clock_tree.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
+	PICTURE=runs/layout$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) flow/scripts/picture.tcl
+	PICTURE=runs/placement_units$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
+	PICTURE=runs/clock_tree$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
 
 # RELEASED LAYOUT AT THIS GRADE
 # The released 1.0 GHz layout (make layout with no SPEED_GRADE) timed by

@@ -10,9 +10,13 @@ end. DRC counts the router's markers and, where the sign-off ran it, the
 deck's. Area is cells plus banks, from the flow's final report, or the
 sign-off's where it is marked so or where the whole sign-off ran. The
 pictures ``layout.png``, ``placement_units.png`` and ``clock_tree.png``
-are of run 12, written by ``make runs-picture``; ``signoff.csv`` was
-written by the sign-off's ``--record`` on run 08, and run 12's figures
-stayed within its 2%.
+are of run 12, written by ``make runs-picture``, and those ending in
+``_1g1`` are of the 1.1 GHz grade's run 18 (``make runs-picture
+SPEED_GRADE=1g1``). ``signoff.csv`` was written by the sign-off's
+``--record`` on run 08 for the 1.0 GHz block, and run 12's figures stayed
+within its 2%; its rows of ``amravati_tex_1g1`` were written on run 18.
+Runs 14 to 18 are of the 1.1 GHz grade; their DRC counts the router's
+markers, and the sign-off's where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +191,63 @@ stayed within its 2%.
      - 0
      - 14,977 (57,793 placed cells, sign-off)
      - 08
+   * - 14
+     - 1.1 GHz grade's constraints on the released layout (run 13's), ``make timing-released SPEED_GRADE=1g1`` (on 7d6c1cc)
+     - sign-off timing only: setup misses at SS in mode func, 751 endpoints
+     - -53.6
+     - -15,570
+     - +9.1
+     - 
+     - 
+     - 
+     - 09
+   * - 15
+     - grade: synthesis margin 80 ps on walker, setup and accumulator
+     - GDS; sign-off timing passes; utilization check fails (60.2%)
+     - +29.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 15,218.7
+     - 10
+   * - 16a
+     - grade: 80 ps on the adder and divider registers only
+     - GDS; utilization check fails (60.02%)
+     - +28.8 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0
+     - 0
+     - 15,180
+     - 10
+   * - 16b
+     - grade: 40 ps on the three units
+     - GDS; utilization check fails (60.01%)
+     - +9.1 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0
+     - 15,186
+     - 10
+   * - 17
+     - grade: 40 ps on the three units, longest synthesis effort
+     - GDS; utilization 59.8%, walker loop +60.8 ps
+     - +29.6 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0
+     - 15,164
+     - 10
+   * - 18
+     - grade: run 17's synthesis from the committed script, ``make signoff SPEED_GRADE=1g1`` (on d527782), then ``--record``
+     - whole sign-off, PASS (with the record of 517031a); own checks pass; read-in check fails at 3 ports
+     - +36.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 15,113.6 (59,521 placed cells, sign-off)
+     - 11

@@ -68,13 +68,13 @@ def read_ports(path):
     return figures
 
 
-def read_list(notes):
+def read_list(notes, title=LIST_TITLE):
     """Rows (corner, port pattern, figure, cause) of the list in the notes."""
     with open(notes) as text:
         lines = text.read().split("\n")
-    if LIST_TITLE not in lines:
-        raise SystemExit(f"FAIL  no section '{LIST_TITLE}' in {notes}")
-    section = lines[lines.index(LIST_TITLE) + 2:]
+    if title not in lines:
+        raise SystemExit(f"FAIL  no section '{title}' in {notes}")
+    section = lines[lines.index(title) + 2:]
     for index in range(len(section) - 1):
         if section[index] and not section[index].startswith(" ") and re.match(r"^([-~=^])\1{2,}$", section[index + 1]):
             section = section[:index]
@@ -90,7 +90,7 @@ def read_list(notes):
     entries = []
     for cells in rows[1:]:
         if len(cells) != 4:
-            raise SystemExit(f"FAIL  a row of '{LIST_TITLE}' has {len(cells)} cells, not 4: {cells}")
+            raise SystemExit(f"FAIL  a row of '{title}' has {len(cells)} cells, not 4: {cells}")
         corner, port, kind, cause = (cell.replace("``", "") for cell in cells)
         entries.append((corner.lower(), port, kind.replace(" ", "_"), cause))
     return entries
@@ -223,6 +223,7 @@ def main():
     parser.add_argument("--flat", required=True, help="folder of the flat timing figures")
     parser.add_argument("--models", help="folder of the models' port figures")
     parser.add_argument("--notes", required=True, help="integration notes with the list of known exceptions")
+    parser.add_argument("--list-title", default=LIST_TITLE, help="title of the list's section in the notes")
     parser.add_argument("--report", help="file for the report")
     parser.add_argument("--only", help="one mode and corner, such as func_ss")
     args = parser.parse_args()
@@ -234,7 +235,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         report.line("FAIL", f"cannot read sign-off's figures from {args.signoff}: {error}")
         return report.finish()
-    entries = read_list(args.notes)
+    entries = read_list(args.notes, args.list_title)
 
     cases = [(mode, corner) for mode in MODES for corner in CORNERS]
     if args.only:
