@@ -251,3 +251,23 @@ markers, and the sign-off's where it ran.
      - 0
      - 15,113.6 (59,521 placed cells, sign-off)
      - 11
+   * - 19
+     - release runs of 1.0 from a clean checkout of 517031a, beside run 20
+     - whole sign-off and ``--release``, PASS; own checks and read-in check pass; layout identical to run 12
+     - +37.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,977 (57,793 placed cells, sign-off)
+     - 12
+   * - 20
+     - release runs of the 1.1 GHz grade from a clean checkout of 517031a
+     - whole sign-off PASS, own checks pass, layout identical to run 18; read-in check fails at 3 ports; ``--release`` not ended
+     - +36.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 15,113.6 (59,521 placed cells, sign-off)
+     - 12
