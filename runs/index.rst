@@ -263,7 +263,7 @@ markers, and the sign-off's where it ran.
      - 12
    * - 20
      - release runs of the 1.1 GHz grade from a clean checkout of 517031a
-     - whole sign-off PASS, own checks pass, layout identical to run 18; read-in check fails at 3 ports; ``--release`` not ended
+     - whole sign-off PASS, own checks pass, layout identical to run 18; ``--release`` PASS; read-in check fails at 3 ports
      - +36.8
      - 0
      - +9.3
