@@ -60,6 +60,16 @@ export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
+# INPUT PORT BUFFERS (1.1 GHz grade)
+# After the repair, an input whose loads lie more than 20 um further from its
+# pin than the nearest row gets a buffer on that row
+# (flow/scripts/port_buffers.tcl). The released 1.0 GHz layout is built
+# without them.
+ifeq ($(FLOW_VARIANT),1g1)
+export PORT_BUFFER_REACH = 20
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+endif
+
 # ROUTING LAYERS
 # Signals stay on M2 to M7 (M1 is the cells' own layer); M8 and M9 are power.
 export MIN_ROUTING_LAYER = M2

@@ -22,7 +22,8 @@ $(RESIZED_DB): $(PLACED_DEF)
 # Clock tree, then timing repair against the built tree
 cts: $(CTS_DB)
 
-$(CTS_DB): $(RESIZED_DB) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl
+$(CTS_DB): $(RESIZED_DB) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl \
+  flow/scripts/port_buffers.tcl
 	$(FLOW_MAKE) do-4_1_cts do-4_cts
 
 # Global and detailed routing, then hold repair on the extracted wires with

@@ -103,6 +103,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 repair_timing_helper {*}$::env(ROUTER_HOLD_ARGS)
+if {[info exists ::env(PORT_BUFFER_REACH)]} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
