@@ -4,8 +4,8 @@
 # grade). The top then drives that wire itself, and the block's timing model,
 # which lumps the port net at the pin, differs from flat timing by up to 7 ps.
 # Such an input gets a buffer on the row nearest its pin, which then drives
-# the long wire from inside the block. Pins over the banks have no row near
-# them, so their nets stay as placed.
+# the long wire from inside the block. The nearest row to a pin over the
+# banks lies below them, so such a pin's wire down to it stays.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(PORT_BUFFER_REACH) * $dbu)}]
