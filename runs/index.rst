@@ -11,12 +11,12 @@ deck's. Area is cells plus banks, from the flow's final report, or the
 sign-off's where it is marked so or where the whole sign-off ran. The
 pictures ``layout.png``, ``placement_units.png`` and ``clock_tree.png``
 are of run 12, written by ``make runs-picture``, and those ending in
-``_1g1`` are of the 1.1 GHz grade's run 18 (``make runs-picture
+``_1g1`` are of the 1.1 GHz grade's run 21 (``make runs-picture
 SPEED_GRADE=1g1``). ``signoff.csv`` was written by the sign-off's
 ``--record`` on run 08 for the 1.0 GHz block, and run 12's figures stayed
 within its 2%; its rows of ``amravati_tex_1g1`` were written on run 18.
-Runs 14 to 18 are of the 1.1 GHz grade; their DRC counts the router's
-markers, and the sign-off's where it ran.
+Runs 14 to 18, 20, 21 and 23 are of the 1.1 GHz grade; their DRC counts
+the router's markers, and the sign-off's where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,13 @@ markers, and the sign-off's where it ran.
      - 0
      - 15,113.6 (59,521 placed cells, sign-off)
      - 12
+   * - 21
+     - grade: an input port buffer where the loads lie far from the pin, ``make signoff SPEED_GRADE=1g1`` (on 81b4bc6)
+     - whole sign-off, PASS (record of run 18); own checks pass; ``req_valid`` model within 0.4 ps of flat timing
+     - +37.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 15,113.7 (59,520 placed cells, sign-off)
+     - 13
