@@ -280,7 +280,7 @@ limits were fixed as below before any layout of the grade.
        Synthesis margin on the walker, setup and accumulator units, whose
        adds, subtracts and products fail.
      - run 14: 751 failing endpoints by unit and register; the grade's
-       whole sign-off (run 18)
+       whole sign-offs (runs 18 and 21)
    * - G2
      - A design-wide adder remap can add about 20% of cell area. In the
        fixed core that puts starting utilization past 60%, far from 54%.

@@ -377,14 +377,14 @@ grade's netlist, models, parasitics and constraints together.
 The top takes the grade's periods and port budgets from the grade's
 constraints. Everything else above holds for both grades: the clock
 relation, insertion delay and skew limits, the reset rules and the
-routing over the block. Figures of the 1.1 GHz grade are from run 18:
+routing over the block. Figures of the 1.1 GHz grade are from run 21:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - 1.0 GHz (run 12)
-     - 1.1 GHz (run 18)
+     - 1.1 GHz (run 21)
    * - ``clk_core``, ``clk_cfg`` period
      - 1000, 2000 ps
      - 909, 1818 ps
@@ -399,24 +399,24 @@ routing over the block. Figures of the 1.1 GHz grade are from run 18:
      - 191.1, 114.7 ps
    * - ``clk_cfg`` mean arrival, SS and FF
      - 121.4, 71.7 ps
-     - 128.4, 75.4 ps
+     - 128.5, 75.4 ps
    * - ``clk_core`` insertion delay and skew at SS, every register and
        bank pin (own check)
      - 239.3, 52.9 ps
-     - 221.7, 26.9 ps
+     - 221.4, 26.4 ps
    * - ``clk_cfg`` may arrive late, early against ``clk_core`` (FF)
      - 84.3, 12.4 ps
-     - 68.7, 14.5 ps
+     - 68.6, 14.5 ps
    * - hold need at FF: request, result, fill request, fill data,
        AXI4-Lite, scan
      - 86.7, 75.0, 66.5, 89.1, 47.9, 88.7 ps
-     - 85.4, 72.3, 78.8, 87.4, 49.7, 82.0 ps
+     - 85.5, 74.7, 78.1, 87.7, 50.4, 82.4 ps
    * - power on the sustained workload, banks at full rate
      - 4 mW a bank
      - 4.4 mW a bank
 
 The window for ``clk_cfg`` is narrower at the faster grade: the top must
-keep it between 14.5 ps early and 68.7 ps late against ``clk_core`` at
+keep it between 14.5 ps early and 68.6 ps late against ``clk_core`` at
 the block's pins, at FF, from the same two hold paths as at 1.0 GHz. A top
 that takes both grades keeps the window of the 1.1 GHz grade, which lies
 inside the 1.0 GHz one.
