@@ -120,5 +120,7 @@ check passed. The record check passed against run 18's record.
 
 Setup at FF fell by 17 ps, far from any limit. We did not look into which
 path moved. Hold at FF is 0.7 ps over the block's own 8 ps, 0.6 ps less
-than run 18. The power figures of the grade were not measured again and
-stay run 18's estimates. The pictures ending in ``_1g1`` are of run 21.
+than run 18. ``make power-corners SPEED_GRADE=1g1`` on run 21 gave 44.47,
+44.94 and 47.89 mW at SS, TT and FF (cells 9.27, 9.74 and 12.69 mW, SS
+leakage 1.355 mW), within 0.05 mW of run 18. The pictures ending in
+``_1g1`` are of run 21.
