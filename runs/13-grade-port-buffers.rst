@@ -61,8 +61,12 @@ unchanged, and the SS model written again by the router. The model was
 then 6.7 ps away from flat timing, against 6.6 ps before, so the
 inverters are not the cause. Of the 6.6 ps, 2.9 ps is the port's own
 delay (14.3 ps in the model against 17.2 ps flat) and the rest lies in the
-model's setup table. We did not find why this port differs from the fill
-data pins. It is listed in the integration notes with these figures. In
+model's setup table. The router's own timing of the flat path equals
+OpenSTA's (772.95 against 772.89 ps of slack with the port at zero delay)
+and splits the port's 17.2 ps into 13.0 ps of driver and 4.2 ps of wire to
+the first inverter, while the model gives the driver 14.3 ps into the
+lumped net. We did not find why this port differs from the fill data
+pins. It is listed in the integration notes with these figures. In
 flat timing the port keeps 80.1 ps of setup slack at SS at the grade's
 455 ps budget, and at FF its model is within 1.6 ps.
 

@@ -281,3 +281,23 @@ the router's markers, and the sign-off's where it ran.
      - 0
      - 15,113.7 (59,520 placed cells, sign-off)
      - 13
+   * - 22
+     - release run of 1.0 from a clean checkout of 0e7bf21
+     - whole sign-off and ``--release``, PASS; own checks and read-in check pass; layout identical to run 12
+     - +37.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,977 (57,793 placed cells, sign-off)
+     - 14
+   * - 23
+     - release run of the 1.1 GHz grade from a clean checkout of 0e7bf21
+     - whole sign-off and ``--release``, PASS; own checks, read-in check and footprint check pass; layout identical to run 21
+     - +37.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 15,113.7 (59,520 placed cells, sign-off)
+     - 14
