@@ -1,5 +1,5 @@
 Run 21: input port buffers for the grade's read-in check
-=======================================================
+========================================================
 
 Runs 18 and 20 left the 1.1 GHz grade's read-in check failing at three
 figures of two ports, with the timing model away from flat timing of the
