@@ -26,12 +26,14 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# $(call synthesize,FOLDER,RTL FILES), also for the ECO's patched copy
+synthesize = mkdir -p $(1) && rm -rf $(1)/stages && \
+  SCAN_PINS_FREE=1 $(SYNTHESIS) tools/synth.tcl $(1) constraints/func.sdc $(2) \
+  > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }; \
+  grep -E "FLOW-04[0-6]|PROOF-001" $(1)/synth.log
+
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	SCAN_PINS_FREE=1 $(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # EQUIVALENCE
 # The last netlist of the flow (global placement) against the RTL, in two
