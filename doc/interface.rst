@@ -199,6 +199,13 @@ clamped to the field's range (unsigned, except ``LOD_BIAS``), so writing
      - 0
      - signed, -15 to 15, read back sign-extended; the 32-bit value written
        is taken as signed and clamped
+   * - 0x018
+     - ``MIN_LOD``
+     - RW
+     - 0
+     - bits 3:0, 0 to 12, the lowest mip level; larger values are written
+       as 12. From release 1.2; releases 1.0 and 1.1 answer ``SLVERR`` at
+       0x018
    * - 0x020 + 4f
      - ``FACE_BASE0`` to ``FACE_BASE5``
      - RW
@@ -206,7 +213,7 @@ clamped to the field's range (unsigned, except ``LOD_BIAS``), so writing
      - bits 31:0, bits 39:8 of face ``f``'s byte base address
 
 The reset values form a legal sampler: faces of one texel, one level,
-isotropic filtering, all faces at address 0.
+isotropic filtering, no minimum level, all faces at address 0.
 
 AXI4-Lite transactions
 ----------------------

@@ -228,7 +228,13 @@ The level comes from the minor axis, rounded to nearest:
   ``level = p + r + SIZE_LOG2 - 24 + LOD_BIAS``.
 
 The level is then clamped to [0, ``LMAX``] with
-``LMAX = min(LEVELS - 1, SIZE_LOG2)``.
+``LMAX = min(LEVELS - 1, SIZE_LOG2)``, and from release 1.2 raised to
+the floor that ``MIN_LOD`` sets:
+
+``level = max(level, min(MIN_LOD, LMAX))``
+
+The floor never takes the level above ``LMAX``, and with ``MIN_LOD`` at 0
+it changes nothing. The walker and the address unit use this level.
 
 Step and start points
 ~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +501,9 @@ Sampler state and the update sequence
 -------------------------------------
 
 Sampler state is written over AXI4-Lite on ``clk_cfg`` and read by the
-core from a shadow copy on ``clk_core``. One update sequence serves a
+core from a shadow copy on ``clk_core``. It is every RW register:
+``SIZE_LOG2``, ``LEVELS``, ``MAX_ANISO``, ``LOD_BIAS``, ``MIN_LOD`` and the
+six face bases. One update sequence serves a
 state write, the invalidate command, the release of ``rst_core_n`` and the
 release of ``rst_cfg_n``:
 

@@ -239,6 +239,51 @@ missed the increment of a lone hit wraps at the read and keeps its way
 referenced. In a copy of the RTL with that fault in one way, the held
 check counted 3 lines.
 
+Minimum level
+~~~~~~~~~~~~~
+
+``test=minlod`` covers ``MIN_LOD`` (amravati-tex specification, Mip
+level). On 11 samplers at the edges of ``SIZE_LOG2`` (0, 1, 6, 9, 12),
+``LEVELS`` (1, 7, equal to ``SIZE_LOG2``, one above it, 13) and
+``LOD_BIAS`` (-15, -2, -1, 0, 1, 15) it writes each value from 0 to 12 and
+sends footprints whose level before the clamp lies below 0, at 0, one
+below, at and one above the floor, and one below, at and one above
+``LMAX``, with zero derivatives and the zero direction among them. It
+then writes 13 and above (0xFFFFFFFF included) and every strobe pattern
+twice, each with a read back, and writes ``MIN_LOD`` ten times into a
+stream of footprints, each write with footprints taken on both sides of
+``n + 3``. Six pulses of ``rst_cfg_n`` alone come with ``MIN_LOD`` set and
+footprints in flight. Five are followed by a read of ``MIN_LOD`` in the
+first cycle after the release and a footprint required at ``c + 2``, and
+one by a write of ``MIN_LOD`` in that cycle. Two core resets and one of
+both follow. The generator requires over 400 footprints whose result
+differs without the floor, and after each configuration reset footprints
+that tell 0 from the value before it. ``test=registers`` was generated
+again, because its write of random data with strobe 0x8 to 0x018 now sets
+``MIN_LOD`` to 12 for its later footprints. Each run's seed now follows a
+fixed order with ``minlod`` last, so the other case files are generated
+byte for byte as before. ``cfg_writes.hex`` treats ``MIN_LOD`` as a state
+register and keeps 0x019 and 0x01C among the unmapped addresses, and the
+configuration bench checks ``min_lod`` in the shadow copy and leaves it
+set before every other configuration reset of its sweep. The setup
+vectors carry ``MIN_LOD`` as one more state digit (0 in the fixed files),
+the targeted run adds 1,881 vectors of the floor against the same register
+edges, and the random runs draw ``MIN_LOD`` too.
+
+We saw ``test=minlod`` fail on the RTL of release 1.1 (``SLVERR`` at
+0x018, first error ``read of 018 answered 2, expected 0``) and on three
+copies of the patched RTL: with the floor left out of setup, with the
+floor not limited to ``LMAX``, and with ``MIN_LOD`` not reset by
+``rst_cfg_n`` (``read of 018 returned 00000007, expected 00000000``). The
+setup bench failed on the first two copies and the configuration bench on
+the third. The model's own test of 0x018 fails on a model that answers
+``SLVERR`` there, on one without the floor and on one that keeps the low
+four bits of 13 and above.
+
+The ECO levels' bench runs ``test=minlod`` in place of ``test=random`` with
+seed 2, because the sign-off takes at most 12 runs. A bench of 13 runs on
+the patched RTL (every released run and ``minlod``) passed all its items.
+
 
 Texture convention
 ------------------
@@ -610,6 +655,11 @@ default for the face codes 6 and 7, which no input produces, and three
 arms of the round-robin way search in the tags, which need one of the
 other three ways of a set to be the only one free.
 
+On the RTL with ``MIN_LOD``, with ``test=minlod`` run in place of
+``test=random,seed=2``, the check passed with 1064 of 1065 lines and 597
+of 600 branches. The line and branches not reached are the edge table's
+default and two of the three arms of the way search.
+
 
 Mutants
 -------
@@ -628,6 +678,17 @@ and failed the run named with the new ones. The mutant check of run 12
 all modules caught (2 others proved equivalent) and 18 of 20 in control
 logic. It caught the two as named, and the three that we find equivalent
 survived.
+
+On the RTL with ``MIN_LOD`` and the runs named under Coverage, the check
+passed with 29 of 30 mutants over all modules caught (1 other proved
+equivalent) and 18 of 20 in control logic. No mutant of that draw lies in
+the changed logic, and the three survivors are the three equivalent ones
+below. A second draw (``--seed 2``) put one mutant into the change, the
+``execute`` term of ``MIN_LOD``'s write enable inverted, and
+``test=minlod`` caught it. That draw passed with 28 of 30 and 19 of 20.
+Its three survivors lie in the address unit's level base and in the tags'
+round-robin pointer and reference counts, outside the change, and were
+not looked into.
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +838,12 @@ benches passed). Building takes most of each time.
      - 452 register writes against the model, the update sequence and
        both resets, on two seeds. 2 runs.
      - 30
+
+The ECO's patched copy (``make eco-test``) runs the same six benches with
+its changed configuration and setup benches: the setup bench then runs 7
+runs, with the saturating derivatives and 2,077 vectors at the probe-count
+and level thresholds and the ``MIN_LOD`` floor.
+
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
