@@ -24,6 +24,8 @@ all: ci-flow
 include tools/tools.mk
 include flow/flow.mk
 include flow/layout.mk
+include flow/eco.mk
+include tools/eco_eqcheck.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/footprint.mk
@@ -35,10 +37,11 @@ include model/murphi/model.mk
 # The README's test command. The cache models (make model) run outside it.
 .PHONY: ci model-test signoff-ci
 
-# Three streams side by side: the checks of the RTL, the 1.0 GHz flow and
-# the 1.1 GHz grade. Each prints its output when it ends.
+# Four streams side by side: the checks of the RTL, the 1.0 GHz flow, the
+# 1.1 GHz grade and the minimum-level ECO. Each prints its output when it
+# ends.
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-checks ci-flow-released ci-grade
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-checks ci-flow-released ci-grade ci-eco
 
 .PHONY: ci-checks ci-flow-released
 ci-checks:
@@ -61,11 +64,29 @@ ci-grade:
 	signoff run signoff/amravati_tex_1g1.toml --only design,bench --out build/signoff/ci_1g1
 	$(MAKE) --no-print-directory -j 1 ci-flow SPEED_GRADE=1g1
 
+# The minimum-level ECO: the patch applied to a copy, the model test and
+# unit testbenches on that copy, then its design description and the bench
+# for both grades' ECO levels.
+.PHONY: ci-eco
+ci-eco: eco-source
+	$(MAKE) --no-print-directory -j 1 eco-test
+	signoff run signoff/amravati_tex_minlod.toml --only lock,design,bench --out build/signoff/ci_minlod
+	signoff run signoff/amravati_tex_1g1_minlod.toml --only lock,design,bench --out build/signoff/ci_1g1_minlod
+
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the
-# project's own checks of what the command does not measure.
+# project's own checks of what the command does not measure: first the
+# grade's released layout, then its minimum-level ECO. SIGNOFF_ARGS passes
+# options to the command, such as --release.
 .PHONY: signoff
+SIGNOFF_ARGS :=
 
-signoff: layout
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL); \
-	  status=$$?; $(MAKE) --no-print-directory layout-checks xcheck-netlist xcheck-routed || status=1; exit $$status
+signoff: layout eco-layout
+	status=0; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
+	python3 scripts/check_hold_margin.py build/signoff/$(LEVEL)/report.json || status=1; \
+	$(MAKE) --no-print-directory layout-checks xcheck-netlist xcheck-routed || status=1; \
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(ECO_LEVEL) || status=1; \
+	python3 scripts/check_hold_margin.py build/signoff/$(ECO_LEVEL)/report.json || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status

@@ -52,7 +52,22 @@ global_route -start_incremental
 
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
   -verbose {*}$::env(ROUTER_HOLD_ARGS)
+
+# On a frozen layout (a functional ECO) every cell that stood before the
+# repair is locked, so that only the new cells move.
+set locked {}
+if {[info exists ::env(HOLD_ECO_KEEP_PLACEMENT)]} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new or moved cells lose their wires
