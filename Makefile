@@ -70,8 +70,9 @@ ci-grade:
 .PHONY: ci-eco
 ci-eco: eco-source
 	$(MAKE) --no-print-directory -j 1 eco-test
-	signoff run signoff/amravati_tex_minlod.toml --only lock,design,bench --out build/signoff/ci_minlod
-	signoff run signoff/amravati_tex_1g1_minlod.toml --only lock,design,bench --out build/signoff/ci_1g1_minlod
+	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_minlod.toml --only lock,design,bench --out build/signoff/ci_minlod
+	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_1g1_minlod.toml --only lock,design,bench \
+	  --out build/signoff/ci_1g1_minlod
 
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the
@@ -86,7 +87,7 @@ signoff: layout eco-layout
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
 	python3 scripts/check_hold_margin.py build/signoff/$(LEVEL)/report.json || status=1; \
 	$(MAKE) --no-print-directory layout-checks xcheck-netlist xcheck-routed || status=1; \
-	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(ECO_LEVEL) || status=1; \
+	( $(call eco_signoff,$(SIGNOFF_ARGS) --out build/signoff/$(ECO_LEVEL)) ) || status=1; \
 	python3 scripts/check_hold_margin.py build/signoff/$(ECO_LEVEL)/report.json || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

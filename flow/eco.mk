@@ -9,6 +9,7 @@
 ECO_PATCH := eco/minlod.patch
 ECO_SOURCE := build/eco/minlod/source
 ECO_SOURCE_STAMP := $(ECO_SOURCE)/.patched
+ECO_RTL_SUM := build/eco/minlod/rtl.sha256
 ECO_LEVEL := $(LEVEL)_minlod
 ECO_VARIANT_1g0 := minlod
 ECO_VARIANT_1g1 := 1g1_minlod
@@ -37,27 +38,39 @@ RELEASED_FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 .PHONY: eco-source eco-synth eco-change eco-apply eco-route eco-layout eco-test
 
 # PATCHED COPY
-# Every committed file but the build folder, then the patch.
+# Every committed file but the build folder, then the patch. The ECO levels
+# are signed off from the copy's root, because the bench reads its cases
+# from tests/cases there; the copy's build folder is this one.
 eco-source: $(ECO_SOURCE_STAMP)
 
-$(ECO_SOURCE_STAMP): $(ECO_PATCH) $(RTL_FILES) $(shell git ls-files model tests tb design.json 2>/dev/null)
+$(ECO_SOURCE_STAMP): $(ECO_PATCH) $(RTL_FILES) $(shell git ls-files model tests tb doc signoff design*.json 2>/dev/null)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SOURCE)
 	cd $(ECO_SOURCE) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	ln -s $(CURDIR)/build $(ECO_SOURCE)/build
+	cd $(ECO_SOURCE) && sha256sum rtl/*.v > $(CURDIR)/$(ECO_RTL_SUM).new
+	cmp -s $(ECO_RTL_SUM).new $(ECO_RTL_SUM) && rm $(ECO_RTL_SUM).new || mv $(ECO_RTL_SUM).new $(ECO_RTL_SUM)
 	touch $@
+
+# Synthesis follows the patched RTL's content, not the copy's date.
+$(ECO_RTL_SUM): $(ECO_SOURCE_STAMP)
+	@:
+
+# $(call eco_signoff,OPTIONS): the command on the grade's ECO level, from the copy
+eco_signoff = cd $(ECO_SOURCE) && signoff run signoff/$(ECO_LEVEL).toml $(1)
 
 # The model test and the unit testbenches on the patched copy, in its own
 # build folder.
 eco-test: $(ECO_SOURCE_STAMP)
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test unit
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) model-test unit UNIT_BUILD=build/eco/unit
 
 # SYNTHESIS OF THE PATCHED COPY
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_SOURCE_STAMP) constraints/func.sdc tools/synth.tcl
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_SUM) constraints/func.sdc tools/synth.tcl
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # NETLIST CHANGE
@@ -113,8 +126,9 @@ eco-except: $(ECO_FINAL_DEF)
 # The layout checks of the release, the four-state reset check on the
 # patched copy's synthesized netlist and on the ECO layout's netlist, and
 # the equivalence proof, all on the ECO layout.
-ECO_CHECK_FILES := FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
-  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_DIR=$(ECO_BUILD)/checks
+ECO_CHECK_FILES = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_DIR=$(ECO_BUILD)/checks \
+  SCAN_SHIFT_OPTIONS=--added-flops=$$(grep -c '^eco_register' $(ECO_CHANGE))
 
 .PHONY: eco-checks
 eco-checks: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST)
@@ -138,8 +152,13 @@ RELEASED_HANDOFF_DIR := $(GRADE_BUILD)/handoff
 eco-handoff: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_FILES)
 
+# Each ECO level has its own list of ports outside the models' tolerance.
+ECO_LIST_TITLE_1g0 := Ports outside the models' tolerance, minimum-level ECO
+ECO_LIST_TITLE_1g1 := Ports outside the models' tolerance, 1.1 GHz grade with the minimum-level ECO
+
 eco-handoff-check: eco-handoff
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_FILES)
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_FILES) \
+	  "HANDOFF_LIST_TITLE_$(SPEED_GRADE)=$(ECO_LIST_TITLE_$(SPEED_GRADE))"
 
 eco-footprint-check:
 	$(MAKE) --no-print-directory footprint-check FOOTPRINT_DIR=$(ECO_BUILD)/footprint \

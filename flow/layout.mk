@@ -90,11 +90,14 @@ check-walker-loop: $(FINAL_DEF)
 	  $(CHECK_RUN) scripts/check_walker_loop.tcl > $(CHECKS_DIR)/walker_loop.log 2>&1; status=$$?; \
 	  head -40 $(CHECKS_DIR)/walker_loop.rpt; exit $$status
 
+# SCAN_SHIFT_OPTIONS can give --added-flops=N for an ECO's new flops.
+SCAN_SHIFT_OPTIONS :=
+
 scan-shift: $(FINAL_NETLIST)
-	SIMULATE='$(SIMULATE)' python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift
+	SIMULATE='$(SIMULATE)' python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift $(SCAN_SHIFT_OPTIONS)
 
 scan-shift-self-check: $(FINAL_NETLIST)
-	SIMULATE='$(SIMULATE)' python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift --self-check
+	SIMULATE='$(SIMULATE)' python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift --self-check $(SCAN_SHIFT_OPTIONS)
 
 # PICTURES
 final-picture: $(FINAL_DEF)

@@ -96,7 +96,7 @@ def invert_link(text):
             f"(.A({source}), .Y(scan_self_check));\n" + text[end:])
 
 
-def simulate(command, platform, build, netlist, scan_flops, masters, name):
+def simulate(command, platform, build, netlist, scan_flops, masters, name, added_flops=0):
     """Runs the bench on a netlist; True if it passed."""
     # Run-time copies of the kit's gate models under each threshold's names.
     thresholds = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", " ".join(masters))) | {"L"})
@@ -112,7 +112,7 @@ def simulate(command, platform, build, netlist, scan_flops, masters, name):
 
     files = os.path.join(build, f"{name}.f")
     with open(files, "w") as handle:
-        handle.write(f"+scan_flops={scan_flops}\n")
+        handle.write(f"+scan_flops={scan_flops}\n+added_flops={added_flops}\n")
         for path in [os.path.join(ROOT, "tests", "scan", "tb_scan_shift.sv"), sequential, gates,
                      os.path.join(platform, "verilog", "fakeram_256x64.v"), os.path.abspath(netlist)]:
             handle.write(path + "\n")
@@ -132,8 +132,12 @@ def simulate(command, platform, build, netlist, scan_flops, masters, name):
 def main():
     arguments = [word for word in sys.argv[1:] if not word.startswith("--")]
     self_check = "--self-check" in sys.argv[1:]
+    added_flops = 0
+    for word in sys.argv[1:]:
+        if word.startswith("--added-flops="):
+            added_flops = int(word.split("=", 1)[1])
     if len(arguments) != 2:
-        fail("usage: scan_shift.py NETLIST BUILD_FOLDER [--self-check]")
+        fail("usage: scan_shift.py NETLIST BUILD_FOLDER [--self-check] [--added-flops=N]")
     netlist, build = arguments
     command = os.environ.get("SIMULATE", "")
     if not command:
@@ -153,7 +157,7 @@ def main():
         fail(f"{netlist} holds no scan flop")
 
     if not self_check:
-        if not simulate(command, platform, build, netlist, scan_flops, masters, "shift"):
+        if not simulate(command, platform, build, netlist, scan_flops, masters, "shift", added_flops):
             fail("the chains do not shift as stitched")
         return
 
@@ -163,7 +167,7 @@ def main():
         broken = os.path.join(build, f"{name}.v")
         with open(broken, "w") as handle:
             handle.write(mutate(text))
-        if simulate(command, platform, build, broken, scan_flops, masters, name):
+        if simulate(command, platform, build, broken, scan_flops, masters, name, added_flops):
             fail(f"the copy with a {name.replace('_', ' ')} passed")
     print("scan shift: self-check PASS, both broken copies failed")
 

@@ -72,6 +72,7 @@ module tb_scan_shift;
   initial begin
     int shortest;
     int longest;
+    int added_flops;
     int cycles;
     int total;
     int length [CHAINS];
@@ -83,8 +84,11 @@ module tb_scan_shift;
     if (!$value$plusargs("scan_flops=%d", scan_flops) || scan_flops < CHAINS) begin
       $fatal(1, "scan shift: +scan_flops=N not given");
     end
-    shortest = scan_flops / CHAINS;
-    longest = (scan_flops + CHAINS - 1) / CHAINS;
+    // An ECO's new flops (+added_flops) join chains of their own clock, so
+    // the released balance holds for the other flops only.
+    if (!$value$plusargs("added_flops=%d", added_flops)) added_flops = 0;
+    shortest = (scan_flops - added_flops) / CHAINS;
+    longest = (scan_flops - added_flops + CHAINS - 1) / CHAINS + added_flops;
     cycles = 2 * longest + 8;
 
     // FLUSH
