@@ -453,20 +453,21 @@ outside the tolerance that is not in this list fails the check.
      - ``rst_cfg_n``
      - setup
      - Model -53.2 ps, flat 10.1 ps, for the same reason.
-   * - SS
-     - ``fill_req_ready``
-     - setup
-     - Model 129.5 ps, flat 136.1 ps, so the model is 6.6 ps optimistic.
-       The pin lies over the banks, and the nearest row is 45 um below
-       it, so the port net cannot be shortened. Of the difference, 2.9 ps
-       is the port's own delay, which the model takes with the net's
-       capacitance at the pin (14.3 ps against 17.2 ps flat), and the rest
-       lies in the model's setup table. A buffer in place of the two
-       inverters that drive the net left it at 6.7 ps, and the fill data
-       pins over the banks stay within 2 ps, so the rest is not
-       explained. At the grade's budget of 455 ps the port keeps 80.1 ps
-       of setup slack in flat timing at SS, and at FF the model is within
-       1.6 ps.
+
+``fill_req_ready`` at SS lies outside the tolerance and is not in the
+list, so the grade's read-in check fails there. It is an open item of the
+grade and of its ECO level (signoff/pending). The model reads setup
+129.5 ps against 136.1 ps flat, 6.6 ps optimistic. The pin lies over the
+banks, and the nearest row is 45 um below it, so the port net cannot be
+shortened. Of the difference, 2.9 ps is the port's own delay, which the
+model takes with the net's capacitance at the pin (14.3 ps against
+17.2 ps flat), and the rest lies in the model's setup table. A buffer in
+place of the two inverters that drive the net left it at 6.7 ps, and the
+fill data pins over the banks stay within 2 ps, so the rest is not
+explained. At the grade's budget of 455 ps the port keeps 80.1 ps of setup
+slack in flat timing at SS, and at FF the model is within 1.6 ps. The top
+should time this port from the netlist and SPEF, or keep 7 ps of margin on
+it when it reads the model.
 
 At the grade, an input whose loads lie more than 20 um further from its
 pin than the nearest row has a buffer on that row (``req_valid``,
