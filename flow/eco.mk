@@ -119,7 +119,8 @@ eco-layout: $(ECO_FINAL_GDS)
 # level's [frozen] except list wants them.
 .PHONY: eco-except
 eco-except: $(ECO_FINAL_DEF)
-	python3 scripts/eco_frozen_except.py $(RELEASED_FINAL_DEF) $(ECO_FINAL_DEF) > $(ECO_BUILD)/except.toml
+	python3 scripts/eco_frozen_except.py $(RELEASED_FINAL_DEF) $(ECO_FINAL_DEF) --added=$(ECO_BUILD)/added.txt \
+	  > $(ECO_BUILD)/except.toml
 	head -n 1 $(ECO_BUILD)/except.toml
 
 # CHECKS OF THE ECO LAYOUT
@@ -170,3 +171,13 @@ eco-arcs:
 	  python3 scripts/compare_port_arcs.py --ports 'axi_*' $(RELEASED_HANDOFF_DIR)/amravati_tex_$$corner.lib \
 	    $(ECO_HANDOFF_DIR)/amravati_tex_$$corner.lib > $(ECO_BUILD)/arcs_$$corner.rpt || status=1; \
 	  cat $(ECO_BUILD)/arcs_$$corner.rpt; done; exit $$status
+
+# PICTURE
+# The ECO layout with its added cells (but fill) marked, for runs/.
+ECO_PICTURE_1g0 := runs/eco_layout.png
+ECO_PICTURE_1g1 := runs/eco_layout_1g1.png
+
+.PHONY: eco-picture
+eco-picture: eco-except
+	PICTURE=$(ECO_PICTURE_$(SPEED_GRADE)) PICTURE_RESOLUTION=0.33 ECO_ADDED=$(ECO_BUILD)/added.txt \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) openroad -exit -no_init -gui flow/scripts/picture_eco.tcl

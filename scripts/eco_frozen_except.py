@@ -4,7 +4,8 @@
 Reads the COMPONENTS of the start and final DEF. A start cell that is gone
 or has another cell type, place or orientation is listed, and so is every
 new flop. Fill cells and logic cells are counted apart. The names are
-printed as a TOML list, to be copied into the level's configuration.
+printed as a TOML list, to be copied into the level's configuration;
+--added=FILE writes the names of the added cells but fill.
 """
 import re
 import sys
@@ -39,10 +40,12 @@ def components(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_frozen_except.py START_DEF FINAL_DEF")
-    start = components(sys.argv[1])
-    final = components(sys.argv[2])
+    arguments = [word for word in sys.argv[1:] if not word.startswith("--added=")]
+    added_file = next((word.split("=", 1)[1] for word in sys.argv[1:] if word.startswith("--added=")), None)
+    if len(arguments) != 2:
+        sys.exit("usage: eco_frozen_except.py START_DEF FINAL_DEF [--added=FILE]")
+    start = components(arguments[0])
+    final = components(arguments[1])
     fills = []
     logic = []
     for name, cell in sorted(start.items()):
@@ -50,6 +53,11 @@ def main():
             (fills if FILL.match(cell[0]) else logic).append(name)
     flops = sorted(name for name, cell in final.items() if name not in start and cell[0].startswith(("SDF", "DFF")))
     added = [name for name in final if name not in start]
+    if added_file:
+        with open(added_file, "w") as handle:
+            for name in sorted(added):
+                if not FILL.match(final[name][0]):
+                    handle.write(name + "\n")
     print(f"# start {len(start)} cells, final {len(final)}; added {len(added)} ({len(flops)} flops); "
           f"changed or gone {len(logic)} logic and {len(fills)} fill cells")
     names = flops + logic + fills
