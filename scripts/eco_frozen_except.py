@@ -3,7 +3,8 @@
 
 Reads the COMPONENTS of the start and final DEF. A start cell that is gone
 or has another cell type, place or orientation is listed, and so is every
-new flop. Fill cells and logic cells are counted apart. The names are
+new flop. Fill cells are counted but not listed, since the frozen check
+leaves them out. The names are
 printed as a TOML list, to be copied into the level's configuration;
 --added=FILE writes the names of the added cells but fill.
 """
@@ -60,7 +61,8 @@ def main():
                     handle.write(name + "\n")
     print(f"# start {len(start)} cells, final {len(final)}; added {len(added)} ({len(flops)} flops); "
           f"changed or gone {len(logic)} logic and {len(fills)} fill cells")
-    names = flops + logic + fills
+    # The frozen check leaves fill cells out, so they are not listed.
+    names = flops + logic
     print("except = [")
     for name in names:
         print(f"  \"{name.replace(chr(92), chr(92) * 2)}\",")

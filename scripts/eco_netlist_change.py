@@ -272,9 +272,14 @@ def main():
         if routed.cells[name][0].startswith(("BUF", "HB")):
             continue
         by_word.setdefault(value, net)
-    for port in routed.inputs:
-        if port not in held:
-            by_word.setdefault(routed_values[port], port)
+    # An input is read behind its port buffer, as the released logic reads it.
+    inputs = set(routed.inputs) - set(held)
+    for net, (name, pin, bit) in routed.driver.items():
+        cell, pins = routed.cells[name]
+        if cell.startswith(("BUF", "HB")) and pins.get("A", [None])[0] in inputs:
+            by_word.setdefault(routed_values[net], net)
+    for port in sorted(inputs):
+        by_word.setdefault(routed_values[port], port)
 
     new_registers = sorted({name for (name, pin, bit) in patched_points if name != "<port>" and name not in routed.cells})
     changed = sorted(point for point, value in patched_points.items()
