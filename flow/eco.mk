@@ -179,5 +179,5 @@ ECO_PICTURE_1g1 := runs/eco_layout_1g1.png
 
 .PHONY: eco-picture
 eco-picture: eco-except
-	PICTURE=$(ECO_PICTURE_$(SPEED_GRADE)) PICTURE_RESOLUTION=0.33 ECO_ADDED=$(ECO_BUILD)/added.txt \
+	PICTURE=$(ECO_PICTURE_$(SPEED_GRADE)) PICTURE_RESOLUTION=0.27 ECO_ADDED=$(ECO_BUILD)/added.txt \
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) openroad -exit -no_init -gui flow/scripts/picture_eco.tcl
