@@ -75,15 +75,6 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { SPEED_GRADE = "1g1" }
 
-# The ECO layout keeps the released synthesis's face multipliers in setup,
-# while the patched copy's synthesis built them with other gates; the
-# command's equivalence check leaves their products undecided (run 25).
-# make eco-eqcheck proves the ECO layout's netlist equal to the patched
-# copy's synthesis, these registers included.
-[[retimed]]
-registers = ["u_setup.face_product_*"]
-reason = "the released face multipliers stay in the ECO layout and differ in structure from the patched copy's synthesis; proved equal by the project's equivalence proof of the ECO layout against that synthesis"
-
 # RESETS
 [[crossing]]
 scheme = "reset"
