@@ -314,3 +314,76 @@ limits were fixed as below before any layout of the grade.
      - Shift mode keeps the released budgets; its constraints have no
        grade.
      - the grade's sign-off check sdc in mode ``shift``
+
+Review of the minimum-level ECO plan
+------------------------------------
+
+The plan for the minimum-level ECO (specification, Mip level; interface,
+``MIN_LOD``) was read against the requirements, the released interface and
+specification and the ECO's limits by a reviewer who had no part in it,
+working concrete cases through the change. The register decode, the clamp,
+the results at ``MIN_LOD`` = 0, the floor between setup stages 17 and 18,
+the update sequence under each reset and the cell goal held. The plan and
+limits were fixed as below before the ECO layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Hold repaired before routing to 8 ps can land near +0.3 ps at FF on
+       the new ``min_lod`` to shadow transfer: in the released runs a
+       repair to 10 ps after global routing read +10.0 ps and sign-off
+       +2.9 ps on the same end.
+     - medium
+     - The released hold stage runs after the ECO's detailed routing, on
+       the extracted wires, at the released 12 ps, with every placed cell
+       locked. The block's own 8 ps at SS and FF in both modes is an own
+       check of each ECO level.
+     - the hold stage's report and the hold margin check
+       (scripts/check_hold_margin.py) on runs 25 and 26; the release runs
+   * - E2
+     - A new ``clk_cfg`` flop put in the nearest chain can land in a
+       ``clk_core`` run, giving two clock changes in one chain and either
+       two lockup latches outside the excepted cells or shift hops across
+       two trees.
+     - medium
+     - The four ``clk_cfg`` flops are spliced between two ``clk_cfg``
+       flops of chain 7's segment, the four shadow flops between two
+       ``clk_core`` flops. No lockup latch is added; the eight chains stay.
+     - scan shift simulation of each ECO layout through every chain; the
+       frozen clock tree check of both ECO levels
+   * - E3
+     - More released tests depend on 0x018 than the register case: the
+       configuration unit's vectors, the model's test of ``SLVERR`` there,
+       the setup unit's bench (new input left open) and the register case,
+       whose random write to 0x018 now sets a floor.
+     - low
+     - Each is generated again from the new model or drives the new input,
+       in the ECO's patch.
+     - ``make eco-test`` (model test and the six unit benches on the
+       patched copy) and the bench of both ECO levels, in CI
+   * - E4
+     - The plan said the top keeps the released timing models, but the
+       cones from ``axi_araddr`` to the read data and response registers
+       change, so the Liberty arcs at that port change.
+     - low
+     - The top keeps abstract, pins, placement and clock trees and takes a
+       new netlist, Liberty and SPEF. The ECO's AXI4-Lite arcs are
+       compared with the release's (``make eco-arcs``), and the
+       differences stand in the integration notes.
+     - read-in check of each ECO level; integration notes, Minimum-level
+       ECO
+   * - E5
+     - The plan asked for a reason with each excepted cell, but the frozen
+       table takes one reason, set in the locked limits.
+     - low
+     - The locked reason names the three excepted classes; the
+       configuration lists names only.
+     - ``signoff validate`` of both limits files; the frozen check of
+       both ECO levels

@@ -478,6 +478,166 @@ such buffers, and its ``req_valid`` pin carries 15.1 fF of wire, with the
 model within 4.6 ps of flat timing. ``axi_araddr[2]``, listed at
 1.0 GHz, is within the tolerance at this grade.
 
+Minimum-level ECO (release 1.2)
+-------------------------------
+
+Release 1.2 adds ``MIN_LOD`` at 0x018 (interface, Registers) as a
+functional ECO on both released layouts: level ``amravati_tex_minlod`` on
+the 1.0 GHz block and ``amravati_tex_1g1_minlod`` on the 1.1 GHz grade. The
+ECO's RTL is the patch eco/minlod.patch on the released RTL, which stays as
+released. ``make eco-layout`` (with ``SPEED_GRADE`` for the grade) places
+the change into the grade's released routed database, and every released
+cell keeps its place. The views are built by ``make eco-handoff`` into
+build/eco/handoff or build/1g1/eco/handoff, with the same file names as
+the release's.
+
+What stays for the top:
+
+- The die, the pins and their order, the bank places, the supply pins and
+  the abstract. ``make eco-footprint-check`` compares the ECO's final DEF
+  and abstract with the released grade's.
+- Placement and the clock trees: no released cell moved, and no clock
+  buffer was added or moved. The new flops hang on the existing gated clock
+  nets of their groups, so the clock figures of the released grade stand
+  (figures of the ECO layouts below).
+- The supply mesh on M8, V8 and M9, the port budgets, the reset rules and
+  the clock relation.
+
+What changes:
+
+- The register map: 0x018 answers ``OKAY`` and holds ``MIN_LOD``. A driver
+  that reads 0x018 to tell releases apart sees ``SLVERR`` on 1.0 and 1.1.
+- The netlist, the SPEF and the timing models. The top must take all four
+  views of one ECO level together, with its constraints.
+- The Liberty arcs at the AXI4-Lite ports (below, from ``make eco-arcs``
+  on the views of run 26). The arcs of every other port stay within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, arc
+     - 1.0 GHz ECO, SS and FF (ps)
+     - 1.1 GHz ECO, SS and FF (ps)
+   * - ``axi_araddr``, setup
+     - -24.9 to +32.4, -4.7 to +27.6
+     - -12.6 to +28.8, -2.4 to +20.9
+   * - ``axi_araddr``, hold
+     - -36.8 to +16.2, -18.3 to +7.6
+     - -22.4 to +15.1, -10.0 to +11.0
+   * - ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+       clock to output
+     - up to +56.7, up to +23.0
+     - up to +73.2, up to +35.7
+   * - ``axi_rvalid``, ``axi_bresp``, clock to output
+     - up to +30.4, up to +14.5
+     - up to +5.6, up to +2.7
+   * - ``axi_bready``, ``axi_wdata``, ``axi_wstrb``, setup and hold
+     - within 2.1
+     - within 3.8, ``axi_bready`` hold up to +13.2 at SS
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_arvalid``, ``axi_rdata``
+     - within 1
+     - within 1
+
+``axi_araddr`` now feeds the ECO's read decode of 0x018 into ``rdata_q``
+and ``rresp_q``, so its setup and hold arcs move both ways. The ready,
+valid and response outputs are slower because the ECO's new logic reads
+the configuration clock's reset gating, whose net also drives the gates
+in front of those ports: at 1.0 GHz it carries 7 new loads beside its 22.
+Every AXI4-Lite port still meets its 800 ps budget (727 ps at the grade)
+in the ECO levels' sign-off, but a top that timed these ports from the
+release's models must read the new ones.
+
+
+Ports outside the models' tolerance, minimum-level ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make eco-handoff-check`` on the ECO layout of run 26 (build of
+commit cc244e7), against its sign-off figures. The reset pins stand as in
+the release's list, for the same reason. The released rows of
+``axi_araddr[2]`` at hold are within the tolerance on the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -160.5 ps, flat 32.0 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the release).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -87.0 ps, flat 13.5 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -96.3 ps, flat 15.4 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -54.0 ps, flat 6.2 ps, for the same reason.
+   * - SS
+     - ``axi_araddr*``
+     - setup
+     - Every ``axi_araddr`` bit but bit 3: the model asks 6.8 to 7.6 ps
+       more setup than flat timing (``axi_araddr[0]`` 253.3 ps against
+       245.8 ps), so it is pessimistic. The worst paths now run through
+       the ECO's read decode into ``rdata_q``. We did not trace which arcs
+       the model writer reads slower than OpenSTA there.
+   * - FF
+     - ``axi_araddr*``
+     - setup
+     - The same bits but bits 2 and 3, 5.5 to 5.7 ps pessimistic
+       (``axi_araddr[0]`` 142.7 ps against 137.1 ps).
+
+Ports outside the models' tolerance, 1.1 GHz grade with the minimum-level ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make eco-handoff-check SPEED_GRADE=1g1`` on the ECO layout of run
+26 (build of commit cc244e7). ``fill_req_ready`` at SS (model 129.5 ps,
+flat 136.1 ps) fails the check as on the grade and is not listed: it is an
+open item (signoff/pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -121.0 ps, flat 53.8 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the release).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -86.6 ps, flat 21.4 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -76.6 ps, flat 29.8 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -53.2 ps, flat 10.1 ps, for the same reason.
+   * - FF
+     - ``axi_araddr[3]``
+     - hold
+     - Model 34.1 ps, flat 27.9 ps: the model asks 6.2 ps more hold than
+       the block needs, so it is pessimistic. The path runs through the
+       ECO's read decode into ``rdata_q``; we did not trace the arcs
+       behind the difference.
+
 Hand-off views
 --------------
 
