@@ -284,6 +284,17 @@ The ECO levels' bench runs ``test=minlod`` in place of ``test=random`` with
 seed 2, because the sign-off takes at most 12 runs. A bench of 13 runs on
 the patched RTL (every released run and ``minlod``) passed all its items.
 
+On each ECO layout ``make eco-checks`` runs the release's own layout checks,
+the four-state reset check on the patched copy's synthesized netlist and on
+the ECO netlist, and the equivalence proof of the ECO netlist against the
+patched copy's synthesis. The scan shift check there takes the ECO's 8 new
+flops outside the released chain balance (``--added-flops``); its
+self-check on the 1.0 GHz ECO netlist failed both broken copies as it must.
+``make signoff`` also holds every level's sign-off hold slack to the
+block's own 8 ps at SS and FF in both modes (scripts/check_hold_margin.py).
+That script failed on a copy of run 26's report with the FF hold set to
++7.0 ps and on one without the shift SS figure.
+
 
 Texture convention
 ------------------
