@@ -16,7 +16,10 @@ SPEED_GRADE=1g1``). ``signoff.csv`` was written by the sign-off's
 ``--record`` on run 08 for the 1.0 GHz block, and run 12's figures stayed
 within its 2%; its rows of ``amravati_tex_1g1`` were written on run 18.
 Runs 14 to 18, 20, 21 and 23 are of the 1.1 GHz grade; their DRC counts
-the router's markers, and the sign-off's where it ran.
+the router's markers, and the sign-off's where it ran. Runs 24 to 26 are
+the minimum-level ECO on both grades' released layouts; ``eco_layout.png``
+and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
+(``make eco-picture``).
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +304,33 @@ the router's markers, and the sign-off's where it ran.
      - 0
      - 15,113.7 (59,520 placed cells, sign-off)
      - 14
+   * - 24
+     - ECO: first ECO layouts of both grades (fd502bf)
+     - ECO stage, hold stage, GDS; a sign-off of the 1.0 GHz ECO level stopped at reading its netlist
+     - +29.4 (flow, 1.0 GHz)
+     - 0
+     - +12.1 (flow)
+     - incremental, none reported
+     - 0
+     - 
+     - 15
+   * - 25
+     - ECO: 1.0 GHz ECO level after the netlist name fix (25ee0db)
+     - whole sign-off: FAIL at frozen (fill names listed), electrical (11 bare AXI4-Lite inputs) and equiv (67 registers undecided); own checks pass
+     - +37.4
+     - 0
+     - +10.0
+     - incremental, none reported
+     - 0
+     - 15,039.6 (own check)
+     - 15
+   * - 26
+     - ECO: both grades with the fixes (cc244e7)
+     - frozen, electrical and slack PASS on both; equiv undecided as in run 25 (tool: row); read-in checks and footprint
+     - +37.4, +37.3 (1.1 GHz)
+     - 0
+     - +10.0, +9.8
+     - incremental, none reported
+     - 0
+     - 15,039.6, 15,176.6 (own check)
+     - 15
