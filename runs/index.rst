@@ -334,3 +334,23 @@ and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
      - 0
      - 15,039.6, 15,176.6 (own check)
      - 15
+   * - 27
+     - release run of 1.0 GHz and its ECO from a clean checkout of cc244e7
+     - ``--release``: released level PASS; ECO level FAIL at equiv (tool: row) and record; own checks and the 1.0 GHz read-in checks pass; both layouts as in runs 12 and 26
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 14,977.3; 14,989.6 (ECO, sign-off)
+     - 16
+   * - 28
+     - release run of the 1.1 GHz grade and its ECO from a clean checkout of cc244e7
+     - ``--release``: released level PASS; ECO level FAIL at equiv (tool: row) and record; own checks pass; read-in checks fail at ``fill_req_ready`` only
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 15,113.6; 15,126.7 (ECO, sign-off)
+     - 16
