@@ -23,6 +23,16 @@ SYNTH_DIR := $(GRADE_BUILD)/flow/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/amravati_tex.v
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
+# The compact derivative is synthesized from the minimum-level ECO's patched
+# copy, and follows that RTL's content (build/eco/minlod/rtl.sha256).
+ifeq ($(DERIVATIVE),compact)
+SYNTH_RTL_FILES := $(addprefix build/eco/minlod/source/,$(RTL_FILES))
+SYNTH_RTL_INPUTS := build/eco/minlod/rtl.sha256
+else
+SYNTH_RTL_FILES := $(RTL_FILES)
+SYNTH_RTL_INPUTS := $(RTL_FILES)
+endif
+
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
@@ -32,8 +42,8 @@ synthesize = mkdir -p $(1) && rm -rf $(1)/stages && \
   > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }; \
   grep -E "FLOW-04[0-6]|PROOF-001" $(1)/synth.log
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+$(SYNTH_NETLIST): $(SYNTH_RTL_INPUTS) constraints/func.sdc tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL_FILES))
 
 # EQUIVALENCE
 # The last netlist of the flow (global placement) against the RTL, in two
@@ -53,7 +63,7 @@ eqcheck: $(PLACED_DEF)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top amravati_tex $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	  -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	tclsh tools/eqcheck_job.tcl $(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(EQUIV_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && for job in synth placed; do \
