@@ -18,6 +18,26 @@ else
 $(error SPEED_GRADE is 1g0 or 1g1, not '$(SPEED_GRADE)')
 endif
 
+# COMPACT DERIVATIVE
+# DERIVATIVE=compact builds amravati_tex_compact: release 1.2's function
+# (the patched copy of the minimum-level ECO) laid out afresh at 1.0 GHz in a
+# smaller outline, with spare cells, under build/compact. LEVEL_KEY names
+# the level's own pictures, titles and bank power.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),compact)
+ifneq ($(SPEED_GRADE),1g0)
+$(error DERIVATIVE=compact is built at SPEED_GRADE=1g0 only)
+endif
+LEVEL := amravati_tex_compact
+GRADE_BUILD := build/compact
+export FLOW_VARIANT := compact
+LEVEL_KEY := compact
+else ifeq ($(DERIVATIVE),)
+LEVEL_KEY := $(SPEED_GRADE)
+else
+$(error DERIVATIVE is empty or compact, not '$(DERIVATIVE)')
+endif
+
 .PHONY: all
 all: ci-flow
 
@@ -37,11 +57,11 @@ include model/murphi/model.mk
 # The README's test command. The cache models (make model) run outside it.
 .PHONY: ci model-test signoff-ci
 
-# Four streams side by side: the checks of the RTL, the 1.0 GHz flow, the
-# 1.1 GHz grade and the minimum-level ECO. Each prints its output when it
-# ends.
+# Five streams side by side: the checks of the RTL, the 1.0 GHz flow, the
+# 1.1 GHz grade, the minimum-level ECO and the compact derivative. Each
+# prints its output when it ends.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-checks ci-flow-released ci-grade ci-eco
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse ci-checks ci-flow-released ci-grade ci-eco ci-compact
 
 .PHONY: ci-checks ci-flow-released
 ci-checks:
@@ -74,6 +94,15 @@ ci-eco: eco-source
 	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_1g1_minlod.toml --only lock,design,bench \
 	  --out build/signoff/ci_1g1_minlod
 
+# The compact derivative: its design description and the bench from the
+# patched copy, then its flow through global placement with the floorplan
+# and scan check, early sign-off and the equivalence proof.
+.PHONY: ci-compact
+ci-compact: eco-source
+	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_compact.toml --only lock,design,bench \
+	  --out build/signoff/ci_compact
+	$(MAKE) --no-print-directory -j 1 ci-flow DERIVATIVE=compact
+
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the
 # project's own checks of what the command does not measure: first the
@@ -82,6 +111,16 @@ ci-eco: eco-source
 .PHONY: signoff
 SIGNOFF_ARGS :=
 
+ifeq ($(DERIVATIVE),compact)
+# The derivative is signed off from the patched copy's root, as the ECO
+# levels are, with the released block's own checks and the spare cell check.
+signoff: layout eco-source
+	status=0; \
+	( cd $(ECO_SOURCE) && signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) ) || status=1; \
+	python3 scripts/check_hold_margin.py build/signoff/$(LEVEL)/report.json || status=1; \
+	$(MAKE) --no-print-directory layout-checks check-spare-cells xcheck-netlist xcheck-routed || status=1; \
+	exit $$status
+else
 signoff: layout eco-layout
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
@@ -91,3 +130,4 @@ signoff: layout eco-layout
 	python3 scripts/check_hold_margin.py build/signoff/$(ECO_LEVEL)/report.json || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+endif

@@ -27,10 +27,16 @@ proc microns {value} {
 }
 
 # Flow settings as the configuration gives them.
+# A block under ifeq ($(FLOW_VARIANT),name) counts only for that variant.
 set settings {}
 set config [open $::env(FLOW_CONFIG)]
+set active 1
 foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+  if {[regexp {^ifeq\s+\(\$\(FLOW_VARIANT\),(\w+)\)} $line -> variant]} {
+    set active [expr {$variant eq $::env(FLOW_VARIANT)}]
+  } elseif {[regexp {^endif} $line]} {
+    set active 1
+  } elseif {$active && [regexp {^export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
   }
 }
@@ -63,14 +69,22 @@ proc source_of {iterm} {
 lassign [dict get $settings CORE_AREA] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
+# Spare cells (names starting spare_) sit outside the clock gate and scan
+# rules: their inputs are tied and they join no chain.
 set banks {}
 set cells {}
+set spares 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend banks $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spares
   } elseif {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
     lappend cells $inst
   }
+}
+if {$spares} {
+  puts "NOTE  spares: $spares spare cells skipped by the clock gate and scan rules"
 }
 
 # UTILIZATION
@@ -87,12 +101,14 @@ foreach line [split [read $netlist] \n] {
   }
 }
 close $netlist
+# The level's own target and tolerance (54 +/- 2% for the released block).
+lassign $::env(START_UTILIZATION) target tolerance
 set utilization [expr {100.0 * $synth_area / $core_area}]
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
-if {abs($utilization - 54.0) > 2.0} {
-  fail utilization [format "starting utilization %.1f%%, target 54%%" $utilization]
+if {abs($utilization - $target) > $tolerance} {
+  fail utilization [format "starting utilization %.1f%%, target %s +/- %s%%" $utilization $target $tolerance]
 } else {
-  pass utilization [format "starting utilization %.1f%%" $utilization]
+  pass utilization [format "starting utilization %.1f%%, target %s +/- %s%%" $utilization $target $tolerance]
 }
 if {$aspect < 1.4 || $aspect > 1.6} {
   fail utilization [format "core aspect %.2f:1, target about 1.5:1" $aspect]

@@ -26,6 +26,19 @@ export DIE_AREA = 0 0 194.022 130.14
 export CORE_AREA = 1.08 1.08 192.942 129.06
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/scan_swap.tcl
 
+# COMPACT DERIVATIVE OUTLINE
+# The bank row needs a core of at least 4 x (2 x 16.72 + 10) + 3 x 2.16 =
+# 180.24 um for one row of four pairs. 183.006 um (3389 sites) leaves
+# channels of 10.69 um; 452 rows (122.04 um) then keep the die, with the same
+# pin margin, under 23,000 um2: 185.166 x 124.2 um (22,997.6 um2, 1.49:1).
+# The patched copy's synthesis (13,370.7 um2 of cells and banks) starts at
+# 59.9% of the core.
+ifeq ($(FLOW_VARIANT),compact)
+export DIE_AREA = 0 0 185.166 124.2
+export CORE_AREA = 1.08 1.08 184.086 123.12
+export SPARE_CELLS = 1
+endif
+
 # MACROS AND PINS
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scripts/pins.tcl
@@ -39,6 +52,11 @@ export POST_PDN_TCL = $(DESIGN_DIR)/scripts/pdn_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# The derivative's cells fill about 63% of the rows under the banks at global
+# placement (56% in the released block).
+ifeq ($(FLOW_VARIANT),compact)
+export PLACE_DENSITY = 0.70
+endif
 # The scan chains are stitched in this hook, ahead of the placed DEF and
 # netlist that the floorplan check and the equivalence proof read.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/global_place_post.tcl

@@ -9,6 +9,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/amravati_tex/$(FLOW_VARIANT)
 FLOW_SETTINGS := flow/config.mk flow/flow.mk constraints/func.sdc $(addprefix flow/scripts/, \
   scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SETTINGS := flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
+ifeq ($(DERIVATIVE),compact)
+PLACE_SETTINGS += flow/scripts/spare_cells.tcl
+endif
 FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
@@ -51,14 +54,32 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(PLACE_SETTINGS)
 $(PLACED_NETLIST): $(PLACED_DEF)
 
 # FLOORPLAN AND SCAN CHECK
+# Each level's utilization window, from its specification: the starting
+# utilization as target and tolerance, and the range at global placement.
+ifeq ($(DERIVATIVE),compact)
+START_UTILIZATION := 60 2
+PLACED_UTILIZATION := 60 66
+else
+START_UTILIZATION := 54 2
+PLACED_UTILIZATION := 54 60
+endif
+
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	  FLOW_CONFIG=flow/config.mk \
+	  FLOW_CONFIG=flow/config.mk START_UTILIZATION="$(START_UTILIZATION)" \
 	  openroad -exit -no_init flow/check_floorplan.tcl
 
 # EARLY SIGN-OFF
+# The compact derivative's configuration is read from the patched copy's
+# root, whose build folder is this one.
+ifeq ($(DERIVATIVE),compact)
+early: $(PLACED_DEF) eco-source
+	cd build/eco/minlod/source && signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) \
+	  --out $(GRADE_BUILD)/signoff/early
+else
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(GRADE_BUILD)/signoff/early
+endif
 
 # PICTURES
 pictures: $(PLACED_DEF)

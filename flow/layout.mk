@@ -30,8 +30,16 @@ $(CTS_DB): $(RESIZED_DB) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow
 # the fill cells
 route: $(ROUTED_DB)
 
-$(DETAILED_DB): $(CTS_DB) flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl
-	$(FLOW_MAKE) do-5_1_grt do-5_2_route
+GLOBAL_ROUTED_DB := $(FLOW_RESULTS)/5_1_grt.odb
+
+.PHONY: global-route
+global-route: $(GLOBAL_ROUTED_DB)
+
+$(GLOBAL_ROUTED_DB): $(CTS_DB) flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl
+	$(FLOW_MAKE) do-5_1_grt
+
+$(DETAILED_DB): $(GLOBAL_ROUTED_DB)
+	$(FLOW_MAKE) do-5_2_route
 
 $(ROUTED_DB): $(DETAILED_DB) flow/scripts/hold_eco.tcl
 	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -80,7 +88,8 @@ check-slvt: $(FINAL_DEF)
 
 check-utilization: $(FINAL_DEF) $(PLACED_DEF)
 	mkdir -p $(CHECKS_DIR)
-	FLOW_CONFIG=flow/config.mk PLACED_DEF=$(PLACED_DEF) LAYOUT_DEF=$(FINAL_DEF) REPORT=$(CHECKS_DIR)/utilization.rpt \
+	FLOW_CONFIG=flow/config.mk PLACED_UTILIZATION="$(PLACED_UTILIZATION)" \
+	  PLACED_DEF=$(PLACED_DEF) LAYOUT_DEF=$(FINAL_DEF) REPORT=$(CHECKS_DIR)/utilization.rpt \
 	  $(CHECK_RUN) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
 	  cat $(CHECKS_DIR)/utilization.rpt; exit $$status
 
@@ -116,7 +125,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) openroad -exi
 # The 1.1 GHz grade's pictures carry the grade in their names.
 PICTURE_SUFFIX_1g0 :=
 PICTURE_SUFFIX_1g1 := _1g1
-PICTURE_SUFFIX := $(PICTURE_SUFFIX_$(SPEED_GRADE))
+PICTURE_SUFFIX_compact := _compact
+PICTURE_SUFFIX := $(PICTURE_SUFFIX_$(LEVEL_KEY))
 
 runs-picture: $(PICTURE_DEF)
 	PICTURE=runs/layout$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) flow/scripts/picture.tcl

@@ -63,8 +63,14 @@ proc fail {text} {
 set arrivals {}
 set reached {}
 set corners {slow fast}
+# Spare flops (spare_*) have their clock pins tied low until a fix uses them.
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[string match spare_* $name]} {
+    incr spare_pins
+    continue
+  }
   dict set reached [get_full_name [$pin instance]] $name
   foreach corner $corners {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -82,7 +88,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # INSERTION DELAY AND SKEW
-note "mode $::env(MODE), [llength [all_registers -clock_pins]] clock pins, parasitics $parasitics"
+note "mode $::env(MODE), [expr {[llength [all_registers -clock_pins]] - $spare_pins}] clock pins, parasitics $parasitics"
+if {$spare_pins} {
+  note "$spare_pins spare flop clock pins skipped (tied low)"
+}
 note [format "%-9s %-5s %6s %10s %10s %8s %s" clock corner pins insertion skew limit worst]
 dict for {clock limit} $limits {
   lassign $limit insertion_limit skew_limit

@@ -1,9 +1,9 @@
 # PLACED UTILIZATION AND ASPECT RATIO
-# The floorplan is sized for a starting utilization of 54% at about 1.5:1.
 # At global placement, cells (port buffers and taps included) and banks must
-# fill 54% to 60% of the core, and the core must stand between 1.4:1 and
-# 1.6:1. The final utilization is reported alongside.
-set placed_range {54.0 60.0}
+# fill the level's window of the core (54% to 60% for the released block,
+# sized for a starting utilization of 54%), and the core must stand between
+# 1.4:1 and 1.6:1. The final utilization is reported alongside.
+set placed_range $::env(PLACED_UTILIZATION)
 set aspect_range {1.4 1.6}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -34,10 +34,18 @@ proc fail {text} {
 # CORE
 # As the flow's configuration sets it: the rows stop short of it under the
 # banks, so the DEF alone does not give it.
+# A block under ifeq ($(FLOW_VARIANT),name) counts only for that variant.
 set config [open $::env(FLOW_CONFIG)]
 set core_area_setting ""
+set active 1
 foreach line [split [read $config] \n] {
-  regexp {^export\s+CORE_AREA\s*[?:]?=\s*(.*?)\s*$} $line -> core_area_setting
+  if {[regexp {^ifeq\s+\(\$\(FLOW_VARIANT\),(\w+)\)} $line -> variant]} {
+    set active [expr {$variant eq $::env(FLOW_VARIANT)}]
+  } elseif {[regexp {^endif} $line]} {
+    set active 1
+  } elseif {$active} {
+    regexp {^export\s+CORE_AREA\s*[?:]?=\s*(.*?)\s*$} $line -> core_area_setting
+  }
 }
 close $config
 if {[llength $core_area_setting] != 4} {

@@ -64,7 +64,7 @@ def chain_link(text):
     """A flop whose scan input is the output of another: (previous, flop, flops)."""
     flops = {}
     for master, name, start, pins in instances(text):
-        if master.startswith("SDF"):
+        if master.startswith("SDF") and not name.startswith("spare_"):
             flops[name] = (start, pins, dict(PIN.findall(pins)))
     by_output = {pins["QN"].strip(): name for name, (_, _, pins) in flops.items()}
     for name in sorted(flops):
@@ -152,9 +152,15 @@ def main():
     with open(netlist) as handle:
         text = handle.read()
     masters = {master for master, _, _, _ in instances(text)}
-    scan_flops = sum(1 for master, _, _, _ in instances(text) if master.startswith("SDF"))
+    # Spare flops (spare_*) are outside the chains by design.
+    scan_flops = sum(1 for master, name, _, _ in instances(text)
+                     if master.startswith("SDF") and not name.startswith("spare_"))
+    spares = sum(1 for master, name, _, _ in instances(text)
+                 if master.startswith("SDF") and name.startswith("spare_"))
     if scan_flops == 0:
         fail(f"{netlist} holds no scan flop")
+    if spares:
+        print(f"scan shift: {spares} spare flops skipped, {scan_flops} scan flops expected in the chains")
 
     if not self_check:
         if not simulate(command, platform, build, netlist, scan_flops, masters, "shift", added_flops):

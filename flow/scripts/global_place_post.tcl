@@ -2,6 +2,13 @@
 # Stitched by location here, before the placed design is written, so that
 # the floorplan check and the equivalence proof read the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# SPARE CELLS
+# Added once the chains are stitched, so that the chains and the placement
+# of the design's own cells are made without them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
 estimate_parasitics -placement
 
 # PLACED DESIGN

@@ -150,13 +150,20 @@ if {$pins != 2 * $chain_count} {
 set scan_x [expr {$scan_x / $pins}]
 set scan_y [expr {$scan_y / $pins}]
 
+# Spare flops (spare_*) stay out of the chains; a later fix stitches the
+# ones it uses.
 set core_flops {}
 set cfg_flops {}
 set kept 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spares
+    continue
+  }
   if {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"} {
     incr kept
     continue
@@ -180,6 +187,9 @@ foreach inst [$block getInsts] {
 }
 if {$kept != 4} {
   utl::error FLW 66 "found $kept flops with an asynchronous clear, expected the four synchronizer stages"
+}
+if {$spares} {
+  utl::info FLW 73 "scan chains: $spares spare flops skipped"
 }
 
 # CHAIN LENGTHS
