@@ -55,10 +55,12 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 
 # FLOORPLAN AND SCAN CHECK
 # Each level's utilization window, from its specification: the starting
-# utilization as target and tolerance, and the range at global placement.
+# utilization as target and tolerance, and the range at global placement,
+# which adds taps, port and scan buffers and, on the derivative, the spare
+# cells.
 ifeq ($(DERIVATIVE),compact)
 START_UTILIZATION := 60 2
-PLACED_UTILIZATION := 60 66
+PLACED_UTILIZATION := 60 67
 else
 START_UTILIZATION := 54 2
 PLACED_UTILIZATION := 54 60

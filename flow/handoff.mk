@@ -151,7 +151,8 @@ HANDOFF_FLAT = sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/check_ha
 # Each grade has its own list of ports outside the models' tolerance.
 HANDOFF_LIST_TITLE_1g0 := Ports outside the models' tolerance
 HANDOFF_LIST_TITLE_1g1 := Ports outside the models' tolerance, 1.1 GHz grade
-HANDOFF_COMPARE = python3 scripts/check_handoff_compare.py --list-title "$(HANDOFF_LIST_TITLE_$(SPEED_GRADE))"
+HANDOFF_LIST_TITLE_compact := Ports outside the models' tolerance, compact derivative
+HANDOFF_COMPARE = python3 scripts/check_handoff_compare.py --list-title "$(HANDOFF_LIST_TITLE_$(LEVEL_KEY))"
 
 # $(call handoff_check,CORNER,LEF,LIB,FAST FIGURES,FOLDER)
 handoff_check = mkdir -p $(5) && CORNER=$(1) VIEW_LEF=$(2) VIEW_LIB=$(3) FAST_FIGURES=$(4) \

@@ -99,6 +99,23 @@ check-walker-loop: $(FINAL_DEF)
 	  $(CHECK_RUN) scripts/check_walker_loop.tcl > $(CHECKS_DIR)/walker_loop.log 2>&1; status=$$?; \
 	  head -40 $(CHECKS_DIR)/walker_loop.rpt; exit $$status
 
+# Spare cells of the compact derivative: counts by kind and group, tied
+# inputs, open outputs, none in a chain or on a clock, and the reach of the
+# grid. The self-check runs it on three damaged copies, which must fail.
+.PHONY: check-spare-cells check-spare-cells-self-check
+
+check-spare-cells: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) REPORT=$(CHECKS_DIR)/spare_cells.rpt \
+	  $(CHECK_RUN) scripts/check_spare_cells.tcl > $(CHECKS_DIR)/spare_cells.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/spare_cells.rpt; exit $$status
+
+check-spare-cells-self-check: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)/spare_self_check
+	SELF_CHECK=1 LAYOUT_DEF=$(FINAL_DEF) REPORT=$(CHECKS_DIR)/spare_self_check/spare_cells.rpt \
+	  $(CHECK_RUN) scripts/check_spare_cells.tcl > $(CHECKS_DIR)/spare_self_check/spare_cells.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/spare_self_check/spare_cells.rpt; exit $$status
+
 # SCAN_SHIFT_OPTIONS can give --added-flops=N for an ECO's new flops.
 SCAN_SHIFT_OPTIONS :=
 

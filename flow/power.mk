@@ -13,7 +13,8 @@ POWER_VCD := $(POWER_DIR)/activity/workload.vcd
 # grade's clock, and the chip carries 96 copies of the block.
 BANK_MW_1g0 := 4.0
 BANK_MW_1g1 := 4.4
-BANK_MW := $(BANK_MW_$(SPEED_GRADE))
+BANK_MW_compact := 4.0
+BANK_MW := $(BANK_MW_$(LEVEL_KEY))
 INSTANCES := 96
 
 .PHONY: power-activity power-corners
