@@ -150,6 +150,11 @@ runs-picture: $(PICTURE_DEF)
 	PICTURE=runs/placement_units$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
 	PICTURE=runs/clock_tree$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
 
+# The compact derivative's spare cells, marked by kind and group.
+.PHONY: spare-picture
+spare-picture: $(PICTURE_DEF)
+	PICTURE=runs/spare_cells$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.27 $(PICTURE_RUN) -gui flow/scripts/picture_spares.tcl
+
 # RELEASED LAYOUT AT THIS GRADE
 # The released 1.0 GHz layout (make layout with no SPEED_GRADE) timed by
 # sign-off against this grade's constraints, then every endpoint that misses

@@ -11,6 +11,16 @@ ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PLACEMENTS = {"PLACED", "FIXED", "COVER"}
 COMPONENT_OPTIONS = {"SOURCE", "WEIGHT", "EEQMASTER", "REGION"}
 MACRO_STATEMENTS = ("FOREIGN", "CLASS", "ORIGIN", "SIZE", "SYMMETRY")
+ORDER_GROUPS = ("pins", "supply pins", "pin edges", "pin order", "macros", "abstract macro", "abstract pins",
+                "abstract supply pins", "abstract pin edges", "abstract pin order", "abstract obstruction layers")
+ORDER_LISTS = ("die", "pin places", "macro places", "abstract die", "abstract pin places")
+EDGES = ("west", "east", "north", "south")
+SUPPLY_USES = {"POWER", "GROUND"}
+
+# Each DEF orientation places a shape's offset (x, y) at (a x + b y, c x + d y)
+# from the pin's point
+PIN_ORIENTATIONS = {"N": (1, 0, 0, 1), "W": (0, -1, 1, 0), "S": (-1, 0, 0, -1), "E": (0, 1, -1, 0),
+                    "FN": (-1, 0, 0, 1), "FW": (0, -1, -1, 0), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0)}
 
 
 class ParseError(Exception):
@@ -374,11 +384,15 @@ def read_lef(path):
 # COMPARISON
 
 class Report:
-    def __init__(self):
+    def __init__(self, side="grade"):
+        self.side = side
+        self.width = max(len("reference"), len(side))
         self.lines = []
         self.compared = 0
         self.differing = 0
         self.unread = 0
+        self.listed = 0
+        self.changed = 0
 
     def line(self, text):
         self.lines.append(text)
@@ -390,10 +404,18 @@ class Report:
             self.differing += 1
         self.line(f"{'fail' if differences else 'pass'} {name}: {summary}")
         for reference, grade in differences[:DIFFERENCES_SHOWN]:
-            self.line(f"    reference {reference}")
-            self.line(f"    grade     {grade}")
+            self.line(f"    {'reference':<{self.width}} {reference}")
+            self.line(f"    {self.side:<{self.width}} {grade}")
         if len(differences) > DIFFERENCES_SHOWN:
             self.line(f"    and {len(differences) - DIFFERENCES_SHOWN} more")
+
+    def listing(self, name, changed, summary, details=()):
+        self.listed += 1
+        if changed:
+            self.changed += 1
+        self.line(f"{'changed' if changed else 'unchanged'} {name}: {summary}")
+        for detail in details:
+            self.line(f"    {detail}")
 
     def unreadable(self, text):
         self.unread += 1
@@ -444,14 +466,17 @@ def compare_layouts(report, reference, grade):
     report.group("macros", f"{len(names) - len(differences)} of {len(names)} {masters} equal", differences)
 
 
-def compare_abstracts(report, reference, grade):
-    statements = ("MACRO",) + MACRO_STATEMENTS
+def compare_statements(report, reference, grade, statements):
     differences = [(f"{statement} {reference['header'].get(statement, 'none')}",
                      f"{statement} {grade['header'].get(statement, 'none')}")
                    for statement in statements if reference["header"].get(statement) != grade["header"].get(statement)]
     absent = [statement for statement in statements if statement not in reference["header"]]
     report.group("abstract macro", f"{len(statements) - len(differences)} of {len(statements)} statements equal"
                  + (f" ({', '.join(absent)} absent in both)" if absent and not differences else ""), differences)
+
+
+def compare_abstracts(report, reference, grade):
+    compare_statements(report, reference, grade, ("MACRO",) + MACRO_STATEMENTS)
 
     compare_in_order(report, "abstract pins", reference["pins"], grade["pins"])
 
@@ -471,6 +496,300 @@ def compare_abstracts(report, reference, grade):
                  f"{layers} layers equal", differences)
 
 
+# ORDER COMPARISON
+# A derivative with its own outline keeps the reference's pins, their edges,
+# layers and order along each edge, its supply pins, macro masters and the
+# layers that its abstract obstructs. Die size and places are listed only.
+
+def microns(value):
+    return format(value.normalize(), "f") if value else "0"
+
+
+def signed(text):
+    return text if text.startswith("-") else "+" + text
+
+
+def area_text(value):
+    return f"{value:,.3f}".rstrip("0").rstrip(".")
+
+
+def box_of(points):
+    xs = [x for x, y in points]
+    ys = [y for x, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def def_values(text):
+    """The numbers inside the ( x y ) points of a statement."""
+    values = []
+    inside = False
+    for word in text.split():
+        if word in ("(", ")"):
+            inside = word == "("
+        elif inside:
+            values.append(int(word))
+    return values
+
+
+def rectangle(points, what):
+    """A die given by two corners, or by four that make a rectangle."""
+    box = box_of(points)
+    corners = {(x, y) for x in box[0::2] for y in box[1::2]}
+    if len(points) != 2 and set(points) != corners:
+        raise ParseError(f"the {what} is not a rectangle, so its edges are not defined")
+    return box
+
+
+def unique(pins):
+    seen = set()
+    twice = sorted({pin["name"] for pin in pins if pin["name"] in seen or seen.add(pin["name"])})
+    if twice:
+        raise ParseError(f"pin {', '.join(twice)} appears twice")
+    return pins
+
+
+def def_pin_places(layout):
+    """The die and every pin's layers and box, in microns."""
+    scale = Decimal(layout["units"])
+    values = def_values(layout["die"])
+    die = tuple(Decimal(value) / scale for value in rectangle(list(zip(values[::2], values[1::2])), "DIEAREA"))
+    pins = []
+    for pin in layout["pins"]:
+        layers = set()
+        corners = []
+        shapes = 0
+        for key in [key for key in pin if key.endswith("shapes")]:
+            placement = pin[key[:-len("shapes")] + "placement"].split()
+            if placement[0] not in PLACEMENTS:
+                raise ParseError(f"pin {pin['name']} is not placed")
+            a, b, c, d = PIN_ORIENTATIONS[placement[-1]]
+            x, y = def_values(" ".join(placement))
+            for shape in pin[key]:
+                words = shape.split()
+                if words[0] == "VIA":
+                    raise ParseError(f"pin {pin['name']} has a VIA shape, whose extent this check does not read")
+                layers.add(words[1])
+                offsets = def_values(shape)
+                corners += [(x + a * dx + b * dy, y + c * dx + d * dy) for dx, dy in zip(offsets[::2], offsets[1::2])]
+                shapes += 1
+        if not corners:
+            raise ParseError(f"pin {pin['name']} has no shape")
+        pins.append({"name": pin["name"], "direction": pin["direction"], "use": pin["use"],
+                     "layers": " ".join(sorted(layers)), "shapes": shapes,
+                     "box": tuple(Decimal(value) / scale for value in box_of(corners))})
+    return die, unique(pins)
+
+
+def lef_pin_places(macro):
+    """The macro's outline and every pin's layers and box, in microns."""
+    if macro["header"].get("ORIGIN", "0 0") != "0 0":
+        raise ParseError(f"ORIGIN {macro['header']['ORIGIN']} is not 0 0, and the pin edges are read from 0 0 only")
+    size = macro["header"]["SIZE"].split()
+    if len(size) != 3 or size[1] != "BY":
+        raise ParseError(f"cannot read SIZE {macro['header']['SIZE']}")
+    die = (Decimal(0), Decimal(0), Decimal(size[0]), Decimal(size[2]))
+    pins = []
+    for pin in macro["pins"]:
+        layers = set()
+        corners = []
+        shapes = 0
+        for key in [key for key in pin if key.endswith("shapes")]:
+            for shape in pin[key]:
+                words = shape.split()
+                kind = next(index for index, word in enumerate(words) if word in ("RECT", "POLYGON"))
+                values = words[kind + 1:]
+                if values[:1] == ["MASK"]:
+                    values = values[2:]
+                layers.add(words[1])
+                values = [Decimal(value) for value in values]
+                corners += list(zip(values[::2], values[1::2]))
+                shapes += 1
+        if not corners:
+            raise ParseError(f"pin {pin['name']} has no shape")
+        pins.append({"name": pin["name"], "direction": pin["direction"], "use": pin["use"],
+                     "layers": " ".join(sorted(layers)), "shapes": shapes, "box": box_of(corners)})
+    return die, unique(pins)
+
+
+def pin_edge(box, die):
+    touched = [edge for edge, touches in (("west", box[0] <= die[0]), ("east", box[2] >= die[2]),
+                                          ("north", box[3] >= die[3]), ("south", box[1] <= die[1])) if touches]
+    if len(touched) == 1:
+        return touched[0]
+    return " and ".join(touched) if touched else "no edge"
+
+
+def along_edge(box, edge):
+    """The pin's center along its edge, y on the west and east edges and x on the north and south."""
+    if edge in ("west", "east"):
+        return (box[1] + box[3]) / 2
+    return (box[0] + box[2]) / 2
+
+
+def edge_sequences(pins, die):
+    sequences = {edge: [] for edge in EDGES}
+    for pin in pins:
+        edge = pin_edge(pin["box"], die)
+        if pin["use"] not in SUPPLY_USES and edge in sequences:
+            sequences[edge].append((along_edge(pin["box"], edge), pin["name"]))
+    return {edge: sorted(places) for edge, places in sequences.items()}
+
+
+def shares_place(places, index):
+    return places[index][0] == places[index - 1][0]
+
+
+def shared_places(sequences):
+    return sum(1 for places in sequences.values() for index in range(1, len(places)) if shares_place(places, index))
+
+
+def list_die(report, name, reference, derivative):
+    sizes = [(die[2] - die[0], die[3] - die[1]) for die in (reference, derivative)]
+    areas = [width * height for width, height in sizes]
+    texts = [f"{microns(width)} x {microns(height)} um ({area_text(area)} um2)"
+             for (width, height), area in zip(sizes, areas)]
+    change = areas[1] - areas[0]
+    report.listing(name, reference != derivative,
+                   f"{texts[0]} in the reference, {texts[1]} in the {report.side}, "
+                   f"{signed(microns(sizes[1][0] - sizes[0][0]))} x {signed(microns(sizes[1][1] - sizes[0][1]))} um "
+                   f"and {signed(area_text(change))} um2 ({change / areas[0] * 100:+.1f}%)")
+
+
+def compare_pin_order(report, prefix, reference, derivative):
+    (reference_die, reference_pins), (derivative_die, derivative_pins) = reference, derivative
+    list_die(report, prefix + "die", reference_die, derivative_die)
+    ours = {pin["name"]: pin for pin in reference_pins}
+    theirs = {pin["name"]: pin for pin in derivative_pins}
+    names = sorted(set(ours) | set(theirs))
+
+    def fields(pin, keys):
+        return {key: pin[key] for key in ("name",) + keys} if pin else None
+
+    # Pin set
+    differences = []
+    for name in names:
+        pair = [fields(table.get(name), ("direction", "use")) for table in (ours, theirs)]
+        if pair[0] != pair[1]:
+            differences.append(item_difference("pin ", *pair))
+    report.group(prefix + "pins", f"{len(ours)} in the reference and {len(theirs)} in the {report.side}, "
+                 f"{len(names) - len(differences)} with the same name, direction and use", differences)
+
+    # Supply pins
+    supplies = [name for name in names
+                if any(table[name]["use"] in SUPPLY_USES for table in (ours, theirs) if name in table)]
+    differences = []
+    for name in supplies:
+        pair = [fields(table.get(name), ("use", "layers")) for table in (ours, theirs)]
+        if pair[0] != pair[1]:
+            differences.append(item_difference("pin ", *pair))
+    if not supplies:
+        differences.append(("no supply pin", "no supply pin"))
+    report.group(prefix + "supply pins", f"{len(supplies) - len(differences)} of {len(supplies)} present with the "
+                 f"reference's use and layers ({', '.join(supplies) or 'none'})", differences)
+
+    # Edges and layers
+    signals = [name for name in names
+               if name in ours and name in theirs and ours[name]["use"] not in SUPPLY_USES]
+    edges = {name: (pin_edge(ours[name]["box"], reference_die), pin_edge(theirs[name]["box"], derivative_die))
+             for name in signals}
+    differences = []
+    for name in signals:
+        pair = [f"pin {name}: {edge}, {table[name]['layers']}" for edge, table in zip(edges[name], (ours, theirs))]
+        if pair[0] != pair[1] or edges[name][0] not in EDGES:
+            differences.append(tuple(pair))
+    counts = ", ".join(f"{edge} {sum(1 for pair in edges.values() if pair[0] == edge)}" for edge in EDGES)
+    report.group(prefix + "pin edges", f"{len(signals) - len(differences)} of {len(signals)} signal pins on the "
+                 f"reference's edge and layers ({counts})", differences)
+
+    # Order along each edge
+    # Pins that share a place along an edge have no order between them, so a
+    # place shared on one side and not on the other counts as a difference.
+    sequences = [edge_sequences(pins, die) for pins, die in
+                 ((reference_pins, reference_die), (derivative_pins, derivative_die))]
+    differences = []
+    unequal = set()
+    for edge in EDGES:
+        first, second = sequences[0][edge], sequences[1][edge]
+        for index in range(max(len(first), len(second))):
+            pair = [f"{edge} {index + 1}: " + (f"{places[index][1]} at {microns(places[index][0])}"
+                                             if index < len(places) else "none") for places in (first, second)]
+            if index >= len(first) or index >= len(second) or first[index][1] != second[index][1]:
+                differences.append(tuple(pair))
+                unequal.add(edge)
+            elif index and shares_place(first, index) != shares_place(second, index):
+                differences.append(tuple(text + (", the place of " if shares_place(places, index) else ", after ")
+                                         + places[index - 1][1] for text, places in zip(pair, (first, second))))
+                unequal.add(edge)
+    shared = [shared_places(side) for side in sequences]
+    counts = ", ".join(f"{edge} {len(sequences[0][edge])}" for edge in EDGES)
+    report.group(prefix + "pin order", f"{len(EDGES) - len(unequal)} of {len(EDGES)} edges in the reference's order "
+                 f"({counts})" + (f", {shared[0]} and {shared[1]} places shared by two pins" if any(shared) else ""),
+                 differences)
+
+    # Places
+    moved = [name for name in signals if ours[name]["box"] != theirs[name]["box"]]
+    details = []
+    for edge in EDGES:
+        texts = []
+        for places in (sequences[0][edge], sequences[1][edge]):
+            texts.append(f"{len(places)} from {microns(places[0][0])} to {microns(places[-1][0])} um"
+                         if places else "none")
+        details.append(f"{edge} ({'y' if edge in ('west', 'east') else 'x'}): {texts[0]} in the reference, "
+                       f"{texts[1]} in the {report.side}")
+    for name in supplies:
+        counts = [str(table[name]["shapes"]) if name in table else "none" for table in (ours, theirs)]
+        details.append(f"{name}: {counts[0]} shapes in the reference, {counts[1]} in the {report.side}")
+    changed = moved or any(ours[name]["box"] != theirs[name]["box"] or ours[name]["shapes"] != theirs[name]["shapes"]
+                           for name in supplies if name in ours and name in theirs)
+    report.listing(prefix + "pin places", bool(changed), f"{len(moved)} of {len(signals)} signal pins moved", details)
+
+
+def compare_layout_order(report, reference, derivative):
+    compare_pin_order(report, "", reference["places"], derivative["places"])
+
+    def fields(macro):
+        if macro is None:
+            return None
+        placement = macro["placement"].split()
+        return {"name": macro["name"], "master": macro["master"], "status": placement[0],
+                "orientation": placement[-1] if len(placement) > 1 else "none"}
+
+    names = sorted(set(reference["macros"]) | set(derivative["macros"]))
+    differences = []
+    for name in names:
+        pair = [fields(layout["macros"].get(name)) for layout in (reference, derivative)]
+        if pair[0] != pair[1]:
+            differences.append(item_difference("", *pair))
+    masters = ", ".join(sorted({macro["master"] for macro in reference["macros"].values()}))
+    report.group("macros", f"{len(names) - len(differences)} of {len(names)} {masters} with the reference's name, "
+                 "master, status and orientation", differences)
+
+    details = []
+    for name in [name for name in names if name in reference["macros"] and name in derivative["macros"]]:
+        origins = []
+        for layout in (reference, derivative):
+            placement = layout["macros"][name]["placement"]
+            scale = Decimal(layout["units"])
+            origins.append("( " + " ".join(microns(Decimal(value) / scale) for value in def_values(placement)) + " )"
+                           if placement != "UNPLACED" else "unplaced")
+        if origins[0] != origins[1]:
+            details.append(f"{name}: {origins[0]} to {origins[1]} um")
+    report.listing("macro places", bool(details), f"{len(details)} of {len(names)} moved", details)
+
+
+def compare_abstract_order(report, reference, derivative):
+    compare_statements(report, reference, derivative,
+                       ("MACRO",) + tuple(statement for statement in MACRO_STATEMENTS if statement != "SIZE"))
+    compare_pin_order(report, "abstract ", reference["places"], derivative["places"])
+
+    layers = [sorted({shape.split()[1] for shape in macro["obstructions"]}) for macro in (reference, derivative)]
+    differences = ([(f"layer {layer}", "none") for layer in layers[0] if layer not in layers[1]]
+                   + [("none", f"layer {layer}") for layer in layers[1] if layer not in layers[0]])
+    common = [layer for layer in layers[0] if layer in layers[1]]
+    report.group("abstract obstruction layers", f"{len(common)} of {len(set(layers[0]) | set(layers[1]))} layers "
+                 f"obstructed in both ({' '.join(layers[0]) or 'none'})", differences)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a speed grade's die area, pins, macros and abstract "
                                      "with those of the reference grade.")
@@ -479,36 +798,51 @@ def main():
     parser.add_argument("--def", dest="layout_def", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", action="append", help="master of the macro components, repeated for several")
+    parser.add_argument("--compare", choices=("equal", "order"), default="equal",
+                        help="equal: every item as in the reference (a speed grade); order: the same pins, edges, "
+                        "layers, order along each edge, supply pins, macro masters and obstructed layers, with die "
+                        "size and places listed (a derivative with its own outline)")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     macro_masters = set(arguments.macro or ["fakeram_256x64"])
+    order = arguments.compare == "order"
 
-    report = Report()
-    report.line(f"reference {arguments.reference_def} {arguments.reference_lef}")
-    report.line(f"grade     {arguments.layout_def} {arguments.lef}")
+    report = Report("derivative" if order else "grade")
+    report.line(f"{'reference':<{report.width}} {arguments.reference_def} {arguments.reference_lef}")
+    report.line(f"{report.side:<{report.width}} {arguments.layout_def} {arguments.lef}")
     parsed = {}
-    for role, path in (("reference DEF", arguments.reference_def), ("grade DEF", arguments.layout_def),
-                       ("reference LEF", arguments.reference_lef), ("grade LEF", arguments.lef)):
+    for side, kind, path in (("reference", "DEF", arguments.reference_def), (report.side, "DEF", arguments.layout_def),
+                             ("reference", "LEF", arguments.reference_lef), (report.side, "LEF", arguments.lef)):
+        role = f"{side} {kind}"
         try:
-            parsed[role] = read_def(path, macro_masters) if role.endswith("DEF") else read_lef(path)
+            content = read_def(path, macro_masters) if kind == "DEF" else read_lef(path)
+            if order:
+                content["places"] = def_pin_places(content) if kind == "DEF" else lef_pin_places(content)
+            parsed[kind, side == "reference"] = content
         except (OSError, UnicodeDecodeError) as error:
             report.unreadable(f"{role}: cannot read {path}: {error}")
         except ParseError as error:
             report.unreadable(f"{role}: {error}")
 
-    if "reference DEF" in parsed and "grade DEF" in parsed:
-        compare_layouts(report, parsed["reference DEF"], parsed["grade DEF"])
-    if "reference LEF" in parsed and "grade LEF" in parsed:
-        compare_abstracts(report, parsed["reference LEF"], parsed["grade LEF"])
+    comparisons = ((compare_layout_order, compare_abstract_order) if order else (compare_layouts, compare_abstracts))
+    for kind, compare in zip(("DEF", "LEF"), comparisons):
+        if (kind, True) in parsed and (kind, False) in parsed:
+            compare(report, parsed[kind, True], parsed[kind, False])
 
-    failed = report.unread or report.differing or report.compared != len(GROUPS)
+    groups = ORDER_GROUPS if order else GROUPS
+    title = "footprint order" if order else "footprint"
+    failed = report.unread or report.differing or report.compared != len(groups)
+    failed = failed or (order and report.listed != len(ORDER_LISTS))
     if failed:
-        missing = [f"{count} {text}" for count, text in ((len(GROUPS) - report.compared, "not compared"),
+        missing = [f"{count} {text}" for count, text in ((len(groups) - report.compared, "not compared"),
                                                           (report.unread, "files not read")) if count]
-        report.line(f"fail footprint: {report.differing} of {len(GROUPS)} item groups differ"
+        report.line(f"fail {title}: {report.differing} of {len(groups)} {'required' if order else 'item'} groups differ"
                     + "".join(f", {text}" for text in missing))
+    elif order:
+        report.line(f"pass {title}: {len(groups)} of {len(groups)} required groups equal, "
+                    f"{report.changed} of {len(ORDER_LISTS)} listed groups changed")
     else:
-        report.line(f"pass footprint: {len(GROUPS)} of {len(GROUPS)} item groups equal")
+        report.line(f"pass {title}: {len(groups)} of {len(groups)} item groups equal")
     if arguments.report:
         with open(arguments.report, "w") as out:
             out.write("\n".join(report.lines) + "\n")
