@@ -68,3 +68,26 @@ amravati_tex_minlod,setup_slack_ns,0.037384
 amravati_tex_minlod,synth_cells,51315
 amravati_tex_minlod,timed_endpoints,49824
 amravati_tex_minlod,wire_length_um,324397
+amravati_tex_1g1_minlod,bench_fill_probes_per_cycle,0.7354
+amravati_tex_1g1_minlod,bench_iso_cycles_per_footprint,2
+amravati_tex_1g1_minlod,bench_quad_corner_lines_in_flight,16
+amravati_tex_1g1_minlod,bench_seam_probes_per_cycle,1
+amravati_tex_1g1_minlod,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_1g1_minlod,bench_stride2_x_lines_in_flight,8
+amravati_tex_1g1_minlod,bench_stride4_x_lines_in_flight,8
+amravati_tex_1g1_minlod,bench_stride4_y_lines_in_flight,8
+amravati_tex_1g1_minlod,bench_workload_from_ns,1448.3
+amravati_tex_1g1_minlod,bench_workload_to_ns,4928.1
+amravati_tex_1g1_minlod,cell_area_um2,9508.77
+amravati_tex_1g1_minlod,core_area_um2,16058.8
+amravati_tex_1g1_minlod,die_area_um2,25250
+amravati_tex_1g1_minlod,excepted_endpoints,24
+amravati_tex_1g1_minlod,exceptions,11
+amravati_tex_1g1_minlod,hold_slack_ns,0.009774
+amravati_tex_1g1_minlod,max_delays_ns,12.727
+amravati_tex_1g1_minlod,period_ns,0.909
+amravati_tex_1g1_minlod,power_mw,69.5082
+amravati_tex_1g1_minlod,setup_slack_ns,0.037256
+amravati_tex_1g1_minlod,synth_cells,52076
+amravati_tex_1g1_minlod,timed_endpoints,49824
+amravati_tex_1g1_minlod,wire_length_um,328049
