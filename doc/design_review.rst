@@ -387,3 +387,77 @@ limits were fixed as below before the ECO layouts.
        configuration lists names only.
      - ``signoff validate`` of both limits files; the frozen check of
        both ECO levels
+
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan for the compact derivative (specification, Compact derivative)
+was read against the requirements, the released floorplan and the
+derivative's limits by a reviewer who had no part in it, working the area,
+pin counts, spare cells and checks through at the planned outline. The
+one-row bank test (180.24 um), the pin counts per edge, the 20 um reach of
+the spare grid and the margins of insertion delay, skew, IR drop and SLVT
+share held. The plan and limits were fixed as below before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Spare flops present at global placement reach the released scan
+       stitch, which visits every sequential cell: a plain flop stops it as
+       neither scan flop nor synchronizer stage, a scan flop with a tied
+       scan input reads as stitched already, and the floorplan and scan
+       shift checks then count 72 flops outside the chains.
+     - high
+     - Spare cells are created after global placement and the stitch, and
+       legalized with the design's cells in place. The flops are scan
+       flops with clock, scan enable and scan input tied low, outside the
+       chains. The stitch, the floorplan check, the scan shift simulation
+       and the clock tree check skip ``spare_`` names and say so.
+     - the derivative's flow through global placement with its floorplan
+       check, in CI (8 chains of 1,499, 896 spare cells skipped); its scan
+       shift simulation on run 30 (11,992 flops, 88 spare flops skipped)
+   * - C2
+     - At 22,500 um2 the rows under the banks are 283 rows (13,830 um2) and
+       the channels hold none, so cells fill 65.5% of the rows at global
+       placement and 68% at the end, above the released density setting of
+       0.65.
+     - medium
+     - The density is budgeted on the rows under the banks alone. The die
+       ceiling is 23,000 um2, and the outline was chosen after one
+       placement trial: 185.166 x 124.2 um, 63.9% of the rows at global
+       placement with the spare cells, density setting 0.70.
+     - placement trial, run 29; the die area goal of the derivative's
+       sign-off
+   * - C3
+     - The grid of 9-cell groups leaves about 36 logic cells and 8 flops
+       within 20 um of the configuration slave, where 101 of release 1.2's
+       130 logic cells went, all x1 of six kinds, with no hold cell and no
+       clock gate.
+     - medium
+     - A pool beside each of four control areas carries about half of
+       release 1.2's change (4 flops, 75 logic cells with AO22, OA22 and
+       XOR2, 5 hold cells, a clock gate); the grid groups gain a hold cell.
+       896 cells in all, counted in the density. The specification gives
+       what each pool carries.
+     - the spare cell check (counts by kind and pool, ties, open outputs,
+       reach) on the derivative's layouts, with its self-check
+   * - C4
+     - A die of at most 22,500 um2 forces a starting utilization of at
+       least 60.8%, and the project's floorplan check (54 +/- 2%) and
+       utilization check (54% to 60% at global placement) fail the
+       derivative.
+     - medium
+     - The derivative's starting utilization (60%) is its own figure in
+       its specification. Both checks take each level's window (60 +/- 2%
+       and 60% to 67% for the derivative), and the released levels keep
+       theirs.
+     - both checks on both levels, each seen to fail with the other
+       level's window (record of runs 29 and 30)

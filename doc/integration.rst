@@ -638,6 +638,128 @@ open item (signoff/pending).
        ECO's read decode into ``rdata_q``; we did not trace the arcs
        behind the difference.
 
+Compact derivative (release 1.3)
+--------------------------------
+
+``amravati_tex_compact`` carries release 1.2's function (the minimum-level
+ECO's ``MIN_LOD`` included) at 1.0 GHz in a die 9% smaller than release
+1.0's, for chips that need the sampler in less area (specification,
+Compact derivative). It is a layout of its own, with its own abstract, and
+not a change of a released one. Its views are built by ``make handoff
+DERIVATIVE=compact`` into build/compact/handoff, with the same file names
+and module name as the release's, so a cluster takes either block's views
+as a whole but never mixes them.
+
+What changes for the top against release 1.0 (``make
+footprint-compare-compact``, which compares the derivative's final DEF and
+abstract with release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - compact derivative
+   * - die
+     - 194.022 x 130.14 um (25,250.0 um2)
+     - 185.166 x 124.2 um (22,997.6 um2), 2,252.4 um2 less
+   * - 96 copies
+     - 2.424 mm2
+     - 2.208 mm2, 0.216 mm2 less
+   * - west pins (request, then result)
+     - 356 from 3.088 to 85.020 um
+     - 356 from 3.088 to 79.116 um
+   * - north pins (fill)
+     - 292 from 3.420 to 190.608 um
+     - 292 from 3.276 to 181.904 um
+   * - south pins (scan, clocks, resets, AXI4-Lite)
+     - 128 from 84.012 to 141.712 um, clocks at the middle
+     - 128 from 79.596 to 137.296 um, clocks at the middle
+   * - bank row
+     - from 87.024 um up, pairs 48.9 um apart
+     - from 81.12 um up, pairs 46.3 um apart
+   * - supply pins on M9
+     - 18 shapes a net
+     - 17 shapes a net
+
+774 of the 776 signal pins moved, and every bank moved, so the top must
+take the derivative's abstract and place its routing to the new pin
+places. What stays as in release 1.0:
+
+- Every signal pin's edge, layer and order along its edge (the
+  comparison requires them equal), the supply pins' names, layer and use,
+  the bank names, master and orientations, and the layers that the
+  abstract blocks. Copies are placed in R0, as released.
+- The port budgets, the clocks and their relation (``clk_cfg`` divided
+  from ``clk_core`` and synchronous to it), the insertion delay and skew
+  limits, the reset rules and pins, the scan ports and the routing rules
+  over the block.
+- The register map of release 1.2, with ``MIN_LOD`` at 0x018.
+
+Clock figures of the derivative (run 30), as the hand-off constraints give
+them and from the project's clock tree check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean arrival at the flops (ps)
+     - early, late (ps)
+     - insertion delay and skew over every register and bank pin (ps)
+   * - ``clk_core``, SS
+     - 193.9 (release 1.0: 195.3)
+     - 177.2, 210.5
+     - 228.1, 28.2
+   * - ``clk_cfg``, SS
+     - 125.5 (121.4)
+     - 114.7, 136.2
+     - 137.1, 5.2
+   * - ``clk_core``, FF
+     - 115.1 (116.2)
+     - 105.9, 124.2
+     - 131.9, 20.0
+   * - ``clk_cfg``, FF
+     - 74.3 (71.7)
+     - 68.6, 80.1
+     - 77.1, 2.5
+
+The derivative carries 896 spare cells (names ``spare_*``) with their
+inputs tied low and their outputs open. They reach no port and no clock,
+and the netlist and models hold them as they are.
+
+The window for ``clk_cfg`` against ``clk_core`` at the block's pins
+comes from the same four kinds of path as at release 1.0, timed flat on
+run 30's views (``make handoff-clock-window DERIVATIVE=compact``; on
+release 1.0's views the same script gives run 12's figures above exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, check
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core`` to ``clk_cfg``, setup
+     - 308.5
+     - 377.9
+   * - ``clk_core`` to ``clk_cfg``, hold
+     - 133.7
+     - 70.6
+   * - ``clk_cfg`` to ``clk_core``, setup
+     - 569.5
+     - 771.1
+   * - ``clk_cfg`` to ``clk_core``, hold
+     - 54.8
+     - 18.3
+
+The late limit is again the update sequence's flag into the slave's write
+readies (``u_cfg.u_update.link_q`` to ``u_cfg.u_slave.wready_q``). The
+early one is now the slave's request into the sequence's finish flag
+(``u_cfg.u_slave.request_q`` to ``u_cfg.u_update.done_q``). The top must
+keep ``clk_cfg`` between 18.3 ps early and 70.6 ps late against
+``clk_core`` at FF. That is 13.7 ps narrower on the late side than release
+1.0's window, so a top balanced for release 1.0 must be checked again.
+
+
 Hand-off views
 --------------
 

@@ -703,6 +703,124 @@ may grow by at most 5% over 1.0's, because the core is fixed and placement
 must stay within the floorplan's utilization.
 
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+``amravati_tex_compact`` is the block for chips that need the sampler in
+less area. It carries release 1.2's function (the released RTL with the
+minimum-level ECO's patch, ``MISS_QUEUE_DEPTH`` 8) at 1.0 GHz, laid out
+afresh in a smaller outline with its own pin and bank places and spare
+cells for later metal-only fixes. Make's ``DERIVATIVE=compact`` builds it
+under build/compact from the ECO's patched copy, with the released 1.0 GHz
+synthesis settings. Clocks, uncertainty, derates, port budgets, modes,
+scan, the SLVT share, IR drop, insertion delay, skew and the block's own
+8 ps of hold are the 1.0 GHz block's. The released block's outline and its
+starting utilization of 54% stay as they are; the derivative's 60% below
+is its own figure.
+
+The outline follows from the synthesis and the bank row:
+
+- The patched copy's synthesis gives 51,323 cells (11,996 registers) and
+  13,370.7 um2 of cells and banks, 5,617.9 um2 of it the banks.
+- The banks must stay one row of four mirrored pairs, so that the
+  crossbar and fill paths keep the data flow. With 2.16 um between pairs
+  and channels of at least 10 um that takes a core of at least
+  4 x (2 x 16.72 + 10) + 3 x 2.16 = 180.24 um. Narrower, the bank script
+  falls back to two rows of two pairs, 84 um of the core's height.
+- We take 183.006 um (3389 sites), which leaves channels of
+  (183.006 - 133.76 - 6.48) / 4 = 10.69 um. With the released pin margin of
+  1.08 um a side the die is 185.166 um wide, and the specification's limit
+  of 23,000 um2 then allows 452 rows (122.04 um). The die is
+  185.166 x 124.2 um (22,997.6 um2, 9% under the released 25,250 um2), the
+  core 183.006 x 122.04 um (22,334 um2, 1.50:1).
+- The cells and banks of the synthesis fill 59.9% of the core (60.4% by
+  the cells' LEF outlines, which the floorplan check counts). The
+  derivative's window is 60 +/- 2% at the start and 60% to 67% at global
+  placement, where taps, port and scan buffers and the spare cells come
+  on top. The released block keeps 54 +/- 2% and 54% to 60%.
+
+The banks stand flush with the north edge, from 81.12 um up. The channels
+lose 4 um to the halos, and a row piece under 14 um gets no tap, so they
+hold no rows. Every cell therefore sits in the 289 rows under the banks,
+183.0 x 78.0 um (14,280 um2), against 191.9 x 84.0 um in the released
+block. Cells fill 63.9% of these rows at global placement, spare cells
+included (the released block 55.9%), and 66.8% in the final layout. The
+placement density setting is 0.70 (0.65 released).
+
+We kept the planned outline after one placement trial at it (run 29,
+without spare cells): setup at SS after the tree and repair read +27.0 ps
+at global routing (the released block +25.8 ps), with scan, clock gates,
+OCV and uncertainty in, and global routing ended without overflow at
+20.5% of the tracks used. The trial left timing as it was in the released
+block, not better. A die of 22,500 um2 leaves 283 rows under the banks,
+which the cells would fill to 65.5% at global placement and 68% at the
+end before the spare cells, over the density that the released flow and
+its hold stage were tuned at, and with less room for the spare cells and
+a later fix. A smaller die than
+23,000 um2 was therefore not taken.
+
+The floorplan is the released one, scaled, and the released scripts build
+it by query: the bank row along the north edge with fill data above its
+pairs, the crossbar below it, then tags, miss queue and fill control,
+address generation and the walker, setup by the request pins on the west
+edge and the filter and accumulator by the result pins, the configuration
+slave by the AXI4-Lite pins on the south edge and the clocks in the middle
+of that edge. Every pin keeps its edge, layers and order along the edge.
+The grid, the clock trunk to the bank row and the eight chains with their
+``clk_cfg`` segment and lockup latch are as released.
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative carries 896 spare cells (101.7 um2, 1.5% of the placed
+cells), sized from release 1.2's change of 8 flops, about 130 logic cells
+(101 of them in the configuration slave) and 6 to 11 hold cells. They are
+created after global placement and the scan stitch, so that the placer
+puts the design's cells where timing wants them and the chains are built
+without them, and detailed placement then legalizes them with the other
+cells in place. Every name starts with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - where
+     - cells
+   * - grid, 36 groups
+     - 9 x 4 over the rows, 20.3 x 19.5 um apart, so that every placed
+       cell lies within 14.4 um of one
+     - 2 scan flops (SDFHx1), 2 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1,
+       AOI22x1, OAI22x1, HB1xp67; 2 tie cells
+   * - pool, 4
+     - at the centroid of one control area's cells: configuration slave
+       and update sequence, tags and fill control, walker and edge table,
+       setup's level and count stages (``s16`` to ``s18``)
+     - 4 SDFHx1, ICGx1, 5 HB1xp67, 12 INVx1, 8 BUFx2, 12 NAND2x1,
+       12 NOR2x1, 8 AOI22x1, 8 OAI22x1, 6 AO22x1, 5 OA22x2, 4 XOR2x1;
+       13 tie cells
+
+The library has no two-input mux, so a mux is built from an AO22 or an
+AOI22 and an inverter. Each pool carries a change of up to 4 flops,
+75 logic cells of its kinds, 5 hold cells and one clock gate, which is
+about half of release 1.2's change. The grid groups within 20 um of an
+area add 2 flops, 9 logic cells and a hold cell each, so release 1.2's
+configuration slave change (4 flops, 101 logic cells) fits the
+configuration pool and three neighbouring groups.
+
+Every input is tied low by a tie cell of its own group, at most 16 inputs
+a tie cell, and every output is left open. The logic cells and the tie
+nets are kept from repair (dont_touch); the flops and the clock gate are
+not, because a fixed flop stops the tree builder. The flops have their
+clock, scan enable, scan input and data tied low, so they sit outside the
+chains and every clock net, and the scan stitch, the floorplan check, the
+scan shift simulation and the clock tree check skip ``spare_`` names and
+say so. A fix that uses a spare flop takes its clock pin from the tie net
+to the nearest leaf net of its group's clock or gated clock, its scan
+enable to ``scan_en``, and splices it into the nearest chain between two
+flops of the same clock, as the minimum-level ECO did (a ``clk_cfg`` flop
+goes into chain 7's ``clk_cfg`` segment). Such a fix changes metal and
+vias only.
+
 Test
 ----
 
