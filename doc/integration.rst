@@ -729,8 +729,8 @@ and the netlist and models hold them as they are.
 
 The window for ``clk_cfg`` against ``clk_core`` at the block's pins
 comes from the same four kinds of path as at release 1.0, timed flat on
-run 30's views (``make handoff-clock-window DERIVATIVE=compact``; on
-release 1.0's views the same script gives run 12's figures above exactly):
+run 30's views by the read-in check (``make handoff-check
+DERIVATIVE=compact``):
 
 .. list-table::
    :header-rows: 1
@@ -758,6 +758,67 @@ early one is now the slave's request into the sequence's finish flag
 keep ``clk_cfg`` between 18.3 ps early and 70.6 ps late against
 ``clk_core`` at FF. That is 13.7 ps narrower on the late side than release
 1.0's window, so a top balanced for release 1.0 must be checked again.
+
+
+Ports outside the models' tolerance, compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make handoff-check DERIVATIVE=compact`` on run 30's views, against
+its sign-off figures. Flat timing equals the sign-off's within 0.1 ps in
+both modes at SS and FF. The reset pins stand as in the release's list, for
+the same reason. Every other row is pessimistic: the model asks for more
+setup or hold than flat timing needs. The fill pins over the bank row,
+where the 1.1 GHz grade's ``fill_req_ready`` model was optimistic, were
+read first: their models lie within 2.7 ps of flat timing at both
+corners (``fill_req_ready`` among them), but for ``fill_data_valid``
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -120.4 ps, flat 52.9 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the release).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -79.8 ps, flat 24.1 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -75.5 ps, flat 29.2 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -51.5 ps, flat 11.9 ps, for the same reason.
+   * - SS
+     - ``axi_araddr*``
+     - setup
+     - Every ``axi_araddr`` bit but bit 8: the model asks 9.5 to 10.1 ps
+       more setup than flat timing (``axi_araddr[0]`` 219.4 ps against
+       209.7 ps), so it is pessimistic. As on the ECO levels, the worst
+       paths run through the minimum-level read decode into ``rdata_q``;
+       we did not trace which arcs the model writer reads slower than
+       OpenSTA there.
+   * - FF
+     - ``axi_araddr*``
+     - setup
+     - Every bit, 7.3 to 8.3 ps pessimistic (``axi_araddr[0]`` 129.5 ps
+       against 121.2 ps).
+   * - SS
+     - ``fill_data_valid``
+     - hold
+     - Model 128.5 ps, flat 123.0 ps, 5.5 ps pessimistic. The pin is on
+       the north edge above the bank row, at the middle of the fill
+       request group; the cause was not traced.
 
 
 Hand-off views

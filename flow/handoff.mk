@@ -182,25 +182,6 @@ handoff-check: $(HANDOFF_CHECK_INPUTS)
 	  --models $(HANDOFF_CHECK_DIR) --notes $(HANDOFF_NOTES) --report $(HANDOFF_CHECK_DIR)/compare.rpt || status=1; \
 	exit $$status
 
-# CLOCK WINDOW
-# How far clk_cfg may arrive late or early against clk_core at the block's
-# pins, from flat timing of the functional views at each corner, for the
-# integration notes.
-.PHONY: handoff-clock-window
-HANDOFF_WINDOW_DIR := $(HANDOFF_DIR)/clock_window
-
-handoff-clock-window: $(HANDOFF_CHECK_INPUTS) scripts/report_clock_window.tcl
-	mkdir -p $(HANDOFF_WINDOW_DIR)
-	status=0; for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in ss) libs="$(call handoff_gate_libs,ss)" ;; ff) libs="$(call handoff_gate_libs,ff)" ;; esac; \
-	  CORNER=$$corner KIT_LIBS="$$libs" VIEW_NETLIST=$(HANDOFF_DIR)/amravati_tex.v \
-	    VIEW_SPEF=$(HANDOFF_DIR)/amravati_tex_$$corner.spef VIEW_SDC=$(HANDOFF_DIR)/amravati_tex_func_$$corner.sdc \
-	    REPORT=$(HANDOFF_WINDOW_DIR)/$$corner.rpt \
-	    sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/report_clock_window.tcl \
-	    > $(HANDOFF_WINDOW_DIR)/$$corner.log 2>&1 || status=1; \
-	  cat $(HANDOFF_WINDOW_DIR)/$$corner.rpt || status=1; \
-	done; exit $$status
-
 # The check must fail on each damaged input: the abstract without its first
 # signal pin, the fast model passed as the slow one (also against flat
 # timing), a model with every timing group taken out, the functional SS
