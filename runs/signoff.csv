@@ -91,3 +91,26 @@ amravati_tex_1g1_minlod,setup_slack_ns,0.037256
 amravati_tex_1g1_minlod,synth_cells,52076
 amravati_tex_1g1_minlod,timed_endpoints,49824
 amravati_tex_1g1_minlod,wire_length_um,328049
+amravati_tex_compact,bench_fill_probes_per_cycle,0.7354
+amravati_tex_compact,bench_iso_cycles_per_footprint,2
+amravati_tex_compact,bench_quad_corner_lines_in_flight,16
+amravati_tex_compact,bench_seam_probes_per_cycle,1
+amravati_tex_compact,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_compact,bench_stride2_x_lines_in_flight,8
+amravati_tex_compact,bench_stride4_x_lines_in_flight,8
+amravati_tex_compact,bench_stride4_y_lines_in_flight,8
+amravati_tex_compact,bench_workload_from_ns,1591.5
+amravati_tex_compact,bench_workload_to_ns,5415.5
+amravati_tex_compact,cell_area_um2,9498.7
+amravati_tex_compact,core_area_um2,14280
+amravati_tex_compact,die_area_um2,22997.6
+amravati_tex_compact,excepted_endpoints,24
+amravati_tex_compact,exceptions,11
+amravati_tex_compact,hold_slack_ns,0.010305
+amravati_tex_compact,max_delays_ns,13
+amravati_tex_compact,period_ns,1
+amravati_tex_compact,power_mw,63.5406
+amravati_tex_compact,setup_slack_ns,0.040447
+amravati_tex_compact,synth_cells,51315
+amravati_tex_compact,timed_endpoints,49824
+amravati_tex_compact,wire_length_um,313986
