@@ -19,7 +19,10 @@ Runs 14 to 18, 20, 21 and 23 are of the 1.1 GHz grade; their DRC counts
 the router's markers, and the sign-off's where it ran. Runs 24 to 26 are
 the minimum-level ECO on both grades' released layouts; ``eco_layout.png``
 and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
-(``make eco-picture``).
+(``make eco-picture``). Runs 29 and 30 are of the compact derivative; the
+pictures ending in ``_compact`` are of run 30 (``make runs-picture
+spare-picture DERIVATIVE=compact``), and its rows of ``signoff.csv`` were
+written by ``--record`` on run 30.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +357,23 @@ and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
      - 0
      - 15,113.6; 15,126.7 (ECO, sign-off)
      - 16
+   * - 29
+     - compact derivative, placement trial at 185.166 x 124.2 um, without spare cells (55ab6db)
+     - global routing
+     - +27.0 (after the tree)
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 15,010 (flow, global routing)
+     - 17
+   * - 30
+     - compact derivative with 896 spare cells (803d869)
+     - sign-off: 27 groups PASS, record written by the ``--record`` run (PASS); own checks, hand-off and comparison with release 1.0 pass
+     - +40.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,116.6 (sign-off)
+     - 17
