@@ -940,3 +940,20 @@ The check was seen to fail on bad inputs:
   target failed.
 
 The check does not cover scan mode, and it does not look at data outputs.
+
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative has the ECO's function, so its bench, coverage and
+mutants are those of the patched copy (``design_minlod.json``), run by the
+sign-off from the copy's root. In run 30 the bench passed its 12 runs at
+1.0 GHz, among them ``minlod`` and the sustained workload (1.0 probes a
+cycle on seam-crossing 16:1 footprints, one isotropic footprint every 2.0
+cycles), and the routed netlist passed the gate-level runs. The four-state
+reset check passed on the derivative's synthesized and routed netlists
+(``make xcheck-netlist xcheck-routed DERIVATIVE=compact``). The spare
+cells reach no port, so these runs do not exercise them; the spare cell
+check holds their ties, open outputs and scan and clock pins, and the
+equivalence proofs of the placed and the routed netlist (spare cells
+included) hold the rest.
