@@ -377,3 +377,33 @@ written by ``--record`` on run 30.
      - 0
      - 15,116.6 (sign-off)
      - 17
+   * - 31
+     - release run of the compact derivative from a clean checkout of a2e83d3
+     - ``--release``: SIGNOFF PASS (28 passed); own checks, hand-off, read-in check and comparison with release 1.0 pass; layout as in run 30
+     - +40.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,116.6 (sign-off)
+     - 18
+   * - 32
+     - release run of 1.0 GHz and its ECO from a clean checkout of 4987821
+     - ``--release``: released level PASS; ECO level FAIL at equiv only (tool: row); own checks and read-in checks pass; both layouts as in release 1.2
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 14,977.3; 14,989.6 (ECO, sign-off)
+     - 18
+   * - 33
+     - release run of the 1.1 GHz grade and its ECO from a clean checkout of 073417a
+     - ``--release``: released level PASS; ECO level FAIL at equiv only (tool: row); own checks pass; read-in checks fail at ``fill_req_ready`` only; both layouts as in release 1.2
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 15,113.6; 15,126.7 (ECO, sign-off)
+     - 18
