@@ -150,6 +150,15 @@ runs-picture: $(PICTURE_DEF)
 	PICTURE=runs/placement_units$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) -gui flow/scripts/picture_units.tcl
 	PICTURE=runs/clock_tree$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) -gui flow/scripts/picture_clock_tree.tcl
 
+# Routing demand over the global-routed placement (the viewer's RUDY
+# estimate), from a DEF of that stage's database.
+.PHONY: congestion-picture
+congestion-picture: $(GLOBAL_ROUTED_DB)
+	STAGE_DB=$(GLOBAL_ROUTED_DB) STAGE_DEF=$(FLOW_RESULTS)/5_1_grt.def \
+	  $(ROUTER_EXE) -threads $(THREADS) -exit -no_init flow/scripts/write_def.tcl
+	PICTURE=runs/congestion$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.33 PICTURE_DEF=$(FLOW_RESULTS)/5_1_grt.def \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/scripts/picture_congestion.tcl
+
 # The compact derivative's spare cells, marked by kind and group.
 .PHONY: spare-picture
 spare-picture: $(PICTURE_DEF)

@@ -47,9 +47,11 @@ in about 7 minutes.
      - 14,984 um2, 61%
      - 15,010 um2, 67%
 
-Global routing ended clean on every layer. The congestion map (the
-viewer's RUDY estimate over the routed placement,
-flow/scripts/picture_congestion.tcl) shows the rows under 40% but for one
+Global routing ended clean on every layer. The congestion map
+(congestion_compact_trial.png: the viewer's RUDY estimate over the
+global-routed placement, drawn by flow/scripts/picture_congestion.tcl from
+a DEF of run 29's global-routed database, as ``make congestion-picture
+DERIVATIVE=compact`` does for the current layout) shows the rows under 40% but for one
 band along the bottom of the bank row, where the crossbar and the fill
 writes reach the bank pins, at 60% to 80% over a few um; the channels
 are free of cells and carry only the bank pin wiring. Placed timing came

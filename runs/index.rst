@@ -21,8 +21,9 @@ the minimum-level ECO on both grades' released layouts; ``eco_layout.png``
 and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
 (``make eco-picture``). Runs 29 and 30 are of the compact derivative; the
 pictures ending in ``_compact`` are of run 30 (``make runs-picture
-spare-picture DERIVATIVE=compact``), and its rows of ``signoff.csv`` were
-written by ``--record`` on run 30.
+spare-picture congestion-picture DERIVATIVE=compact``) and
+``congestion_compact_trial.png`` of run 29, and the derivative's rows of
+``signoff.csv`` were written by ``--record`` on run 30.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,3 @@
+# DEF OF A SAVED STAGE
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
