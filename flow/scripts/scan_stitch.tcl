@@ -150,8 +150,19 @@ if {$pins != 2 * $chain_count} {
 set scan_x [expr {$scan_x / $pins}]
 set scan_y [expr {$scan_y / $pins}]
 
-# Spare flops (spare_*) stay out of the chains; a later fix stitches the
-# ones it uses.
+# Spare flops (spare_*) stay out of the chains, but for the spares that a
+# fix has used: USED_SPARES names the committed list of them (one instance
+# name first on each line, # starts a comment), and a used spare flop is
+# stitched like any other flop. Without the list every spare flop is skipped.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set list_file [open $::env(USED_SPARES)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} { lappend used_spares [lindex $line 0] }
+  }
+  close $list_file
+}
 set core_flops {}
 set cfg_flops {}
 set kept 0
@@ -160,7 +171,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
   set name [$inst getName]
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && [lsearch -exact $used_spares $name] < 0} {
     incr spares
     continue
   }
