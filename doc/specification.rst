@@ -528,6 +528,91 @@ The exact cycle counts and the minimum reset lengths are given in the
 interface notes (amravati-tex interface, Resets).
 
 
+Idle status
+-----------
+
+From release 1.4, ``STATUS`` bit 1 (``IDLE``) tells the cluster's power
+manager that the block holds no work, so that it can stop ``clk_core``. It
+exists on the compact derivative's idle-status ECO
+(``amravati_tex_compact_idle``) only. Every other level and release reads 0
+at bit 1.
+
+The bit is the flop ``status_idle_q`` in the update sequence's unit
+(``tex_cfg_update``), on ``clk_core`` with no clock gate. At every
+``clk_core`` edge it loads 0 while the synchronized core reset is
+asserted, and otherwise 1 exactly when all of the following held in the
+cycle before that edge:
+
+- ``pipeline_idle``: setup, walker, address unit, cache, crossbar, filter
+  and accumulator are not busy. The cache counts its tags, miss queue and
+  fill unit, so a fill request waiting or a line with beats still to come
+  keeps it busy.
+- No result waits at the result port (the accumulator's ``res_valid``). A
+  result in the accumulator's queue always has one at the head.
+- No update sequence is pending or running in the core (``core_busy``: the
+  sequence is not idle, or one is pending after the release of a core or a
+  configuration reset).
+- The slave has requested no write of the core (``request_q``), and holds
+  no write that it has taken on ``AW`` or ``W`` and not yet executed
+  (``aw_held`` or ``w_held``).
+
+A write to any address therefore makes ``IDLE`` 0 from the ``clk_cfg``
+edge that takes its ``AW`` or ``W`` until its sequence has finished. A
+write that starts no sequence (to ``STATUS`` or an unmapped address) makes
+it 0 only until it executes.
+
+A read of 0x004 returns ``status_idle_q`` and not (``core_busy`` or
+``request_q``) at bit 1, and ``core_busy`` or ``request_q`` at bit 0
+(``UPDATE_BUSY``) as before. The slave's request reaches ``core_busy`` one
+edge late, so without the request term and this gate a read could return
+``IDLE`` = 1 beside a pending update (amravati-tex design review, Review
+of the idle-status ECO plan, I1). No word reads ``IDLE`` and
+``UPDATE_BUSY`` together. Every other register and bit is unchanged, and a
+write to ``STATUS`` still changes nothing and answers ``OKAY`` at once.
+
+The read data register loads at the ``clk_cfg`` edge that completes the
+``AR`` handshake. ``status_idle_q`` then holds what it loaded one
+``clk_core`` edge earlier, from the registers as they stood after the
+previous ``clk_cfg`` edge. ``IDLE`` in a read therefore shows the block as
+it was after the ``clk_cfg`` edge before the handshake, a latency of one
+``clk_cfg`` edge or two ``clk_core`` edges, while ``UPDATE_BUSY`` is
+sampled at the handshake edge itself, as in release 1.3. The interface
+notes give the rule in edges for the testbench (amravati-tex interface,
+Idle status).
+
+Through the resets:
+
+- ``rst_core_n`` alone: ``IDLE`` reads 0 from the first ``clk_core`` edge
+  of the core reset, with the latency on top, through the reset and until
+  the update sequence after the release has finished, which counts as
+  pending. ``clk_core`` runs during a core reset, as its minimum length
+  already requires.
+- ``rst_cfg_n`` alone: the slave takes no read during the reset, and
+  ``status_idle_q`` is not reset by it. The sequence after the release is
+  pending (``core_busy``), so ``IDLE`` reads 0 until it has finished.
+- Both together: both of the above.
+
+The flop takes the synchronized core reset in its D cone, as one more
+gate in the logic that feeds it. The block's scan flops have no reset pin,
+and every flop but the synchronizers' takes the synchronized reset
+synchronously. A flop without the reset term would keep 1 for one edge
+into a core reset, against the rule above and the four-state reset check
+(review item I4).
+
+``IDLE`` says nothing about requests not yet accepted at the request port.
+A request presented in the cycle after ``IDLE`` reads 1 is accepted as
+usual, so the power manager must hold requests off before it reads
+``IDLE`` and until it has stopped ``clk_core`` (review item I5; integration
+notes, Idle-status ECO).
+
+The path from ``status_idle_q`` to the read data register runs from
+``clk_core`` to ``clk_cfg`` and is timed as a synchronous path like the
+existing state paths. A single status bit gets no clock gate, because a
+gate for one flop costs more than it saves, and the floorplan check counts
+the flop as ungated. With the pipeline drained, every other output equals
+release 1.3's bit for bit.
+
+
 Microarchitecture
 -----------------
 
@@ -820,6 +905,86 @@ enable to ``scan_en``, and splices it into the nearest chain between two
 flops of the same clock, as the minimum-level ECO did (a ``clk_cfg`` flop
 goes into chain 7's ``clk_cfg`` segment). Such a fix changes metal and
 vias only.
+
+A used spare keeps its ``spare_`` name, so the used spares stand in one
+committed list, which the scan stitch, the floorplan check, the scan shift
+simulation and the spare-cell check all read. They skip only the spares
+that are not on it: a used flop is stitched, shifted through its chain and
+counted, and the spare-cell check counts the listed cells as used and
+checks the rest as before (review item I2).
+
+Idle-status ECO
+^^^^^^^^^^^^^^^
+
+``amravati_tex_compact_idle`` adds the idle status (Idle status above) to
+the derivative as a metal-only ECO on its routed database, the first fix
+made with the spare cells. Release 1.4 holds the five layouts of release
+1.3, byte for byte, and this ECO.
+
+The RTL, model and test changes are the patch eco/status_idle.patch, which
+make applies after eco/minlod.patch to a copy, so rtl/ stays as it is. The
+copy is synthesized with the derivative's settings, and that netlist is the
+equivalence reference. Where its synthesis rebuilds a unit that the patch
+does not change, as it rebuilt the face multipliers at release 1.2, the
+reference keeps that unit's gates from the derivative's synthesis, so that
+the sign-off's equivalence check can decide every register.
+
+The start is the derivative's final database as ``make signoff
+DERIVATIVE=compact`` rebuilds it (final DEF MD5
+c746f8a023ea8860ed8a76351ee6fd15), read from build/compact. The ECO's
+flow variant ``compact_idle`` writes its results, saved databases and views
+under build/compact_idle, so that the start and release 1.3's views keep
+their checksums (review item I3).
+
+Every cell, fill cells included, keeps its master and place. No cell is
+added, removed, resized, moved or given another threshold voltage, and only
+metal and via shapes and the connections of cells change. The change is
+estimated at 1 flop, 3 to 12 logic cells and up to 2 hold delay cells,
+well within one pool and its neighbouring grid groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+   * - the idle cone of ``pipeline_idle``, ``res_valid``, ``core_busy``,
+       ``request_q``, ``aw_held``, ``w_held`` and the synchronized core
+       reset
+     - two-input NAND and NOR gates and AOI22 cells of the nearest grid
+       groups and the walker or the tags and fill pool
+   * - ``status_idle_q``
+     - one spare scan flop of the configuration pool, its clock pin on the
+       nearest ``clk_core`` leaf net of an ungated group and its scan
+       enable on ``scan_en``, stitched into a ``clk_core`` run of the
+       nearest chain between two neighbours, so that no chain gains a
+       clock change or a lockup latch
+   * - bit 1 at the read mux (``status_idle_q`` and not bit 0's source, for
+       a read of 0x004)
+     - an AOI or NOR gate with an AND-OR cell of the configuration pool
+   * - hold
+     - spare hold delay cells only
+
+The change is written as a script on the routed database. Each new
+function names the spare cell that it takes, found by query as the nearest
+free spare of its kind to its loads. Each reconnected input leaves its tie
+net, the flop's clock, scan enable and chain neighbours are connected, and
+the used spares go into the committed list. Only the changed nets are
+routed, on the routed database, as a stage of its own with its database
+saved. The limits let metal and vias of M1 to M7 change and keep M8, V8 and
+M9. We aim at M1 to M5 and their vias, with M6 and above unchanged, and
+hold neighbouring wires where the router would otherwise move them. The
+router can still move a neighbour, so the run record reports the shapes
+changed on each layer, and a miss of that aim is reported there. Hold is
+repaired with spare hold delay cells only, and no repair command that adds
+or resizes cells runs.
+
+The ECO's limits include the derivative's unchanged, add a ``[frozen]``
+table that keeps the ports, pins, pin order, outline, base layers and
+clock tree and the supply layers M8, V8 and M9, excepting the spare flop
+that joins the clock tree as a new sink, and a goal of 0 added cells. Every target and own check of the derivative must hold on
+the ECO layout, the spare-cell check and the clock checks at the new sink
+included, and the hand-off views must give a footprint equal to the
+derivative's.
 
 Test
 ----
