@@ -176,7 +176,10 @@ clamped to the field's range (unsigned, except ``LOD_BIAS``), so writing
      - ``STATUS``
      - R
      - 0
-     - bit 0 ``UPDATE_BUSY``: an update sequence is pending or running
+     - bit 0 ``UPDATE_BUSY``: an update sequence is pending or running;
+       bit 1 ``IDLE``: the block holds no work (Idle status below). From
+       release 1.4, on ``amravati_tex_compact_idle`` only; every other
+       level and release reads 0 at bit 1
    * - 0x008
      - ``SIZE_LOG2``
      - RW
@@ -267,6 +270,53 @@ of the ``AW`` and ``W`` handshakes of a write.
      - copy and clear at edge 6, first request transfer at edge 8
    * - release of both resets together
      - writes are accepted from 12 edges after the release
+
+Idle status
+-----------
+
+``STATUS.IDLE`` is defined in the specification (amravati-tex
+specification, Idle status). For the testbench, the block is idle in a
+``clk_core`` cycle when all of these hold in it:
+
+- every footprint transferred at the request port since the last core
+  reset has had its result transferred at the result port
+- no fill request waits at the fill request port, and every fill request
+  transferred has had its eight beats
+- no update sequence is pending or running
+- the slave holds no write: a write counts from the ``clk_cfg`` edge that
+  takes the first of its ``AW`` and ``W`` until the edge at which its
+  ``B`` becomes valid, whether or not it starts a sequence
+
+A ``B`` that the master has not yet taken does not count, nor does a read
+in progress.
+
+Let ``E`` be the ``clk_cfg`` edge at which a read of 0x004 completes its
+``AR`` handshake. Outside a core reset, bit 1 of its data is 1 exactly when
+the block was idle in the ``clk_core`` cycle that begins at the previous
+``clk_cfg`` edge (``E - 2``) and bit 0 of the same read is 0. Bit 0 takes
+the state of the cycle that begins at ``E - 1``, as in release 1.3. So
+``IDLE`` has a latency of one ``clk_cfg`` edge, two ``clk_core`` edges, and
+a read never returns ``IDLE`` and ``UPDATE_BUSY`` both 1.
+
+Through the resets:
+
+- ``rst_core_n`` alone: from the first ``clk_core`` edge ``F`` at which
+  the pin is low, bit 1 is 0 in every read whose edge ``E - 1`` is ``F``
+  or later, through the reset and until the update sequence after the
+  release has finished. That sequence counts as pending, so the rule above
+  gives 0 until it has finished. A read at ``E = F + 1`` can still return
+  1.
+- ``rst_cfg_n`` alone: the slave takes no read during the reset, and the
+  core's idle state is not reset by it. The sequence after the release is
+  pending, so bit 1 reads 0 until it has finished. With edges counted as
+  in Configuration reset alone, ``UPDATE_BUSY`` reads 0 from edge
+  ``c + 2``, and ``IDLE`` can read 1 from the first ``clk_cfg`` edge at or
+  after ``c + 3``.
+- Both together: both of the above.
+
+``IDLE`` says nothing about a request not yet transferred. A footprint
+presented in the cycle after a read returns ``IDLE`` = 1 is accepted as
+usual.
 
 Resets
 ------
