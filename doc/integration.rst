@@ -821,6 +821,59 @@ below.
        request group; the cause was not traced.
 
 
+Idle-status ECO (release 1.4)
+-----------------------------
+
+``amravati_tex_compact_idle`` is the compact derivative with ``STATUS``
+bit 1 ``IDLE`` (interface, Registers and Idle status), made as a
+metal-only ECO on the derivative's routed layout (specification,
+Idle-status ECO). Its views are built under build/compact_idle with the
+same file names and module name as the derivative's.
+
+The cluster's power manager reads ``IDLE`` before it stops ``clk_core`` of
+an idle sampler. The bit reports the pipeline, the fills, the update
+sequence and the writes that the slave has taken, but not a request that
+has not yet been transferred (amravati-tex design review, Review of the
+idle-status ECO plan, I5). The power manager must therefore:
+
+1. Hold the shader's requests off, so that ``req_valid`` is low at every
+   ``clk_core`` edge after the ``clk_cfg`` edge at which it raises
+   ``axi_arvalid`` for the read that it relies on, and issue no AXI4-Lite
+   write until the clock runs again.
+2. Read ``STATUS`` until ``IDLE`` reads 1. A read shows the block as it
+   stood after the ``clk_cfg`` edge before its address handshake, one
+   ``clk_cfg`` edge or two ``clk_core`` edges earlier, which is why the
+   requests must be held off from before that edge.
+3. Stop ``clk_core``, with the requests still held off.
+
+To restart, it goes the other way: it starts ``clk_core`` again, with
+``clk_cfg`` rising on every second ``clk_core`` edge as before, and then
+lets the requests through. A request presented in the cycle after ``IDLE``
+reads 1 is accepted as usual, so a power manager that stops the clock on
+``IDLE`` alone can cut a footprint in flight.
+
+What the top takes anew, as one set from the idle level: the netlist, the
+Liberty models at SS and FF, the SPEF and the GDS. What stays as on the
+derivative:
+
+- The abstract, the die, the pins and their order, the bank places and the
+  supply pins, so the derivative's slot and routing to it stand.
+- Placement: every cell and fill cell keeps its master and place.
+- The clock tree, which gains one sink (``status_idle_q``) on an ungated
+  ``clk_core`` leaf net and no buffer.
+- The supply mesh on M8, V8 and M9, the port budgets, the clocks and their
+  relation, the reset rules and the scan ports.
+
+A driver reads 0 at ``STATUS`` bit 1 on every other level, so it must not
+wait for ``IDLE`` there.
+
+AXI4-Lite arcs against the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below comes from the idle level's hand-off run, which compares
+its AXI4-Lite arcs with the derivative's.
+
+
 Hand-off views
 --------------
 
