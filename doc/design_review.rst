@@ -461,3 +461,82 @@ share held. The plan and limits were fixed as below before the layout.
        theirs.
      - both checks on both levels, each seen to fail with the other
        level's window (record of runs 29 and 30)
+
+
+Review of the idle-status ECO plan
+----------------------------------
+
+The plan for the idle-status ECO (specification, Idle status and
+Idle-status ECO) was read against the requirements, the whole plan and the
+ECO's locked limits by a reviewer who had no part in it, working cases
+through the change in ordinary operation, at resets and mode changes, and
+against the budgets. The locked ``[frozen]`` table and the goal of 0 added
+cells, the spare kinds within reach, the synchronous ``clk_core`` to
+``clk_cfg`` read path and one new sink on an ungated leaf held. The plan
+was fixed as below, and the limits needed no change. None of the covering
+tests has run on the ECO yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - A state write accepted at ``clk_core`` edge 0 raises the slave's
+       start request, but ``core_busy`` rises only after edge 1. The flop
+       samples 1 at edge 1, so a ``STATUS`` read at the next ``clk_cfg``
+       edge returns ``IDLE`` = 1 with ``UPDATE_BUSY`` = 1, and a power
+       manager stops ``clk_core`` with an update pending.
+     - medium
+     - The slave's start request (``request_q``) is in the ``IDLE`` cone,
+       and bit 1 at the read mux is ``status_idle_q`` and not bit 0's
+       source.
+     - bench case ``idle``: ``STATUS`` read in each cycle around a state
+       write and an invalidate
+   * - I2
+     - The used spare flop keeps its ``spare_`` name, and the scan stitch,
+       the floorplan check and the scan shift check skip every ``spare_``
+       cell, so the chain through the new flop either fails the shift
+       check by one bit or leaves the flop unchecked.
+     - medium
+     - One committed list of used spares, read by the stitch, the
+       floorplan check, the scan shift check and the spare-cell check,
+       which skip only the unused spares.
+     - scan shift simulation of the ECO layout with the new flop; the
+       floorplan check; the spare-cell check, which reads the list and is
+       seen failing on a used spare left off it
+   * - I3
+     - Both flow variants wrote under build/compact, so the ECO's views
+       and saved databases land where release 1.3's derivative views were,
+       and the ECO's start no longer has its MD5.
+     - medium
+     - The ECO's results and views go under build/compact_idle, and the
+       start is read from build/compact.
+     - the derivative's final DEF MD5 in release 1.4,
+       c746f8a023ea8860ed8a76351ee6fd15
+   * - I4
+     - The plan gave the new flop no reset and argued from asynchronous
+       resets, but every flop of the block takes the synchronized reset
+       synchronously. With ``IDLE`` at 1 when ``rst_core_n`` falls, the
+       flop keeps 1 for one more edge, and the stated behaviour and the
+       four-state check disagree.
+     - low
+     - ``status_idle_q`` takes the synchronized core reset synchronously,
+       as a gate in its D cone, so ``IDLE`` reads 0 from the first edge of
+       a core reset plus the read latency. ``clk_core`` runs during reset.
+     - bench case ``idle`` across ``rst_core_n`` alone and in the first
+       cycle after it; the four-state reset check on the ECO netlist
+   * - I5
+     - Found while fixing I1: ``IDLE`` reports the pipeline only, and a
+       request presented after the read is accepted, so a power manager
+       that stops ``clk_core`` on ``IDLE`` alone can cut a footprint in
+       flight.
+     - low
+     - The power manager holds requests off before it reads ``IDLE`` and
+       until it has stopped ``clk_core``, as the integration notes state.
+     - integration notes, Idle-status ECO; bench case ``idle`` with a
+       request in the cycle after ``IDLE`` reads 1
