@@ -70,20 +70,55 @@ lassign [dict get $settings CORE_AREA] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # Spare cells (names starting spare_) sit outside the clock gate and scan
-# rules: their inputs are tied and they join no chain.
+# rules: their inputs are tied and they join no chain. A spare that a fix
+# has used is named in the list that USED_SPARES gives (instance name first
+# on each line, # starts a comment) and counts like any other cell.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set list_file [open $::env(USED_SPARES)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} { lappend used_spares [lindex $line 0] }
+  }
+  close $list_file
+}
 set banks {}
 set cells {}
 set spares 0
+set used {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     lappend banks $inst
-  } elseif {[string match spare_* [$inst getName]]} {
+  } elseif {[string match spare_* $name] && $name ni $used_spares} {
     incr spares
   } elseif {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
     lappend cells $inst
+    if {[string match spare_* $name] && $name in $used_spares} { lappend used $inst }
   }
 }
-if {$spares} {
+
+# A used spare flop counts as gated only where its clock pin traces back to
+# a clock gate's output.
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set used_flops 0
+  set ungated 0
+  foreach inst $used {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    incr used_flops
+    if {[source_of $clock_pin] in {clk_core clk_cfg}} { incr ungated }
+  }
+  puts "NOTE  spares: $spares spare cells skipped by the clock gate and scan rules,\
+    used spares counted like the design's cells: [llength $used] (flops $used_flops, ungated $ungated)"
+  set missing {}
+  foreach name $used_spares {
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} { lappend missing $name }
+  }
+  if {[llength $missing]} {
+    fail spares "[llength $missing] listed names are no spare cell of the layout: [lrange $missing 0 4]"
+  }
+} elseif {$spares} {
   puts "NOTE  spares: $spares spare cells skipped by the clock gate and scan rules"
 }
 

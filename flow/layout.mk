@@ -101,7 +101,10 @@ check-walker-loop: $(FINAL_DEF)
 
 # Spare cells of the compact derivative: counts by kind and group, tied
 # inputs, open outputs, none in a chain or on a clock, and the reach of the
-# grid. The self-check runs it on three damaged copies, which must fail.
+# grid. The spares that USED_SPARES lists are checked as used instead. The
+# self-check runs it on three damaged copies of the layout, and with
+# USED_SPARES on a copy of the list without one used spare, which must all
+# fail.
 .PHONY: check-spare-cells check-spare-cells-self-check
 
 check-spare-cells: $(FINAL_DEF)

@@ -63,13 +63,29 @@ proc fail {text} {
 set arrivals {}
 set reached {}
 set corners {slow fast}
-# Spare flops (spare_*) have their clock pins tied low until a fix uses them.
+# Spare flops (spare_*) have their clock pins tied low until a fix uses
+# them. A used spare is named in the list that USED_SPARES gives (instance
+# name first on each line, # starts a comment), and its clock pin is
+# measured like every register's.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set list_file [open $::env(USED_SPARES)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} { lappend used_spares [lindex $line 0] }
+  }
+  close $list_file
+}
 set spare_pins 0
+set used_pins {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   if {[string match spare_* $name]} {
-    incr spare_pins
-    continue
+    if {[get_full_name [$pin instance]] ni $used_spares} {
+      incr spare_pins
+      continue
+    }
+    lappend used_pins $pin
   }
   dict set reached [get_full_name [$pin instance]] $name
   foreach corner $corners {
@@ -91,6 +107,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 note "mode $::env(MODE), [expr {[llength [all_registers -clock_pins]] - $spare_pins}] clock pins, parasitics $parasitics"
 if {$spare_pins} {
   note "$spare_pins spare flop clock pins skipped (tied low)"
+}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  note "used spare clock pins measured with the registers: [llength $used_pins]"
 }
 note [format "%-9s %-5s %6s %10s %10s %8s %s" clock corner pins insertion skew limit worst]
 dict for {clock limit} $limits {
@@ -134,6 +153,26 @@ dict for {clock limit} $limits {
       fail [format "%s at %s: skew %.1f ps, limit %d ps" $clock $corner $skew $skew_limit]
     }
   }
+}
+
+# USED SPARES
+# Each used spare's clock pin with its arrivals and its worst slew over both
+# corners, and a clock that reaches it.
+foreach pin $used_pins {
+  set name [get_full_name $pin]
+  set seen 0
+  dict for {clock corners_of_clock} $arrivals {
+    foreach corner $corners {
+      if {[dict exists $corners_of_clock $corner $name]} {
+        lassign [dict get $corners_of_clock $corner $name] early late
+        note [format "used spare %-36s %-8s %-5s early %6.1f late %6.1f" $name $clock $corner $early $late]
+        incr seen
+      }
+    }
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  note [format "used spare %-36s slew %.1f ps" $name $slew]
+  if {!$seen} { fail "used spare $name has no clock that reaches it" }
 }
 
 # TEXEL BANKS

@@ -73,11 +73,76 @@ proc inputs_of {inst} {
   return $iterms
 }
 
+proc group_of {inst} {
+  if {[regexp {^spare_(grid_\d+_\d+|pool_[a-z]+)_} [$inst getName] -> group]} { return $group }
+  return ""
+}
+
+proc on_tie_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match spare_* [$net getName]]} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]
+        && [string match spare_* [[$driver getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# The pins that show a spare in use: an input on a net other than a spare
+# tie net, or an output with a load.
+proc uses_of {inst} {
+  set uses {}
+  if {[kind_of $inst] eq "TIELOx1"} { return $uses }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ![on_tie_net $iterm]} {
+      lappend uses "$pin on [$net getName]"
+    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend uses "$pin to [$net getName]"
+    }
+  }
+  return $uses
+}
+
+# USED SPARES LIST
+# USED_SPARES names the committed list of the spares that a fix has used,
+# one a line with the instance name first and then the function it serves.
+# A # starts a comment. Without the list no spare is used.
+set list_given [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+set used {}
+if {$list_given} {
+  if {[catch {open $::env(USED_SPARES)} list_file]} {
+    fail "can't read the list of used spares $::env(USED_SPARES)"
+    finish
+  }
+  set number 0
+  foreach line [split [read $list_file] "\n"] {
+    incr number
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} continue
+    set name [lindex $line 0]
+    set function [lrange $line 1 end]
+    if {![llength $function]} {
+      fail "$::env(USED_SPARES) line $number: $name is given no function"
+    }
+    if {[dict exists $used $name]} {
+      fail "$::env(USED_SPARES) line $number: $name is listed twice"
+      continue
+    }
+    dict set used $name $function
+  }
+  close $list_file
+}
+
 # SELF-CHECK
-# With SELF_CHECK=1 the check runs on three damaged copies of the layout in
-# the report's folder instead, and must fail on each for its own fault: a
-# spare input moved onto a signal net of the design, a spare flop's clock
-# pin moved onto the clock, and a layout without spare cells.
+# With SELF_CHECK=1 the check runs on damaged copies of the layout in the
+# report's folder instead, and must fail on each for its own fault: an
+# unused spare's input moved onto a signal net of the design, an unused
+# spare flop's clock pin moved onto the clock, and a layout without spare
+# cells. Given a list of used spares, a copy of the list without its first
+# name must fail on the layout as it stands, naming that spare.
 if {[info exists ::env(SELF_CHECK)] && $::env(SELF_CHECK)} {
   set folder [file dirname [file normalize $::env(REPORT)]]
   set spares {}
@@ -94,22 +159,38 @@ if {[info exists ::env(SELF_CHECK)] && $::env(SELF_CHECK)} {
   set gate ""
   set flop ""
   foreach inst $spares {
+    if {[dict exists $used [$inst getName]]} continue
     switch -glob [kind_of $inst] {
       NAND2* { if {$gate eq ""} { set gate [$inst findITerm A] } }
       SDFH* { if {$flop eq ""} { set flop [$inst findITerm CLK] } }
     }
   }
   if {![llength $spares] || $gate eq "" || $flop eq "" || $signal eq "" || $clock eq "NULL"} {
-    fail "self-check: the layout has no spare NAND2, spare flop, design gate or clk_core net to damage"
+    fail "self-check: the layout has no unused spare NAND2 or spare flop, design gate or clk_core net to damage"
     finish
   }
 
   set cases {}
+  if {$list_given && [dict size $used]} {
+    set dropped [lindex [dict keys $used] 0]
+    set source [open $::env(USED_SPARES)]
+    set copy [open $folder/spare_damaged_unlisted.spares w]
+    foreach line [split [read -nonewline $source] "\n"] {
+      if {[lindex [string trim [lindex [split $line #] 0]] 0] ne $dropped} { puts $copy $line }
+    }
+    close $copy
+    close $source
+    lappend cases unlisted "$dropped left off the list" "$dropped is used" \
+      $::env(LAYOUT_DEF) $folder/spare_damaged_unlisted.spares
+  }
+
   set tie [$gate getNet]
   $gate disconnect
   $gate connect $signal
+  set list_path [expr {$list_given ? $::env(USED_SPARES) : ""}]
   write_def $folder/spare_damaged_input.def
-  lappend cases input "[[$gate getInst] getName]/A on [$signal getName]" "not one spare tie cell"
+  lappend cases input "[[$gate getInst] getName]/A on [$signal getName]" "not one spare tie cell" \
+    $folder/spare_damaged_input.def $list_path
   $gate disconnect
   $gate connect $tie
 
@@ -117,7 +198,8 @@ if {[info exists ::env(SELF_CHECK)] && $::env(SELF_CHECK)} {
   $flop disconnect
   $flop connect $clock
   write_def $folder/spare_damaged_clock.def
-  lappend cases clock "[[$flop getInst] getName]/CLK on [$clock getName]" "clock pins not tied low"
+  lappend cases clock "[[$flop getInst] getName]/CLK on [$clock getName]" "clock pins not tied low" \
+    $folder/spare_damaged_clock.def $list_path
   $flop disconnect
   $flop connect $tie
 
@@ -128,14 +210,17 @@ if {[info exists ::env(SELF_CHECK)] && $::env(SELF_CHECK)} {
     if {[string match spare_* [$net getName]]} { odb::dbNet_destroy $net }
   }
   write_def $folder/spare_damaged_none.def
-  lappend cases none "[llength $spares] spare cells removed" "no spare cells"
+  lappend cases none "[llength $spares] spare cells removed" "no spare cells" \
+    $folder/spare_damaged_none.def $list_path
 
-  foreach {case damage expected} $cases {
-    set copy $folder/spare_damaged_$case.def
+  if {!$list_given || ![dict size $used]} {
+    note "NOTE  self-check unlisted: not run, since USED_SPARES names no list of used spares to shorten"
+  }
+  foreach {case damage expected layout list_path} $cases {
     set child_report $folder/spare_damaged_$case.rpt
-    set status [catch {exec env SELF_CHECK=0 LAYOUT_DEF=$copy REPORT=$child_report \
+    set status [catch {exec env SELF_CHECK=0 LAYOUT_DEF=$layout USED_SPARES=$list_path REPORT=$child_report \
       [info nameofexecutable] -exit -no_init [file normalize [info script]] > $folder/spare_damaged_$case.log 2>@1}]
-    file delete $copy
+    file delete [expr {$case eq "unlisted" ? $list_path : $layout}]
     set lines {}
     if {[file exists $child_report]} {
       set file [open $child_report]
@@ -248,18 +333,146 @@ if {$failures == $before} {
     [llength $grid_groups] $grid_size [llength $pools] $pool_size]
 }
 
-# INPUTS TIED
-# Every input of a spare cell is on a net that a spare tie cell of the same
-# group drives and that reaches only spare inputs of that group.
-proc group_of {inst} {
-  if {[regexp {^spare_(grid_\d+_\d+|pool_[a-z]+)_} [$inst getName] -> group]} { return $group }
+# USED SPARES
+# Each listed spare is in use: every input off the spare tie nets, every
+# output loaded, and the clock pin of a flop or clock gate on a clock of
+# the block. Any other spare in use fails, and so does a listed one that is
+# not.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      BUF* { set iterm [$inst findITerm A] }
+      ICG* { set iterm [$inst findITerm CLK] }
+      default { return "" }
+    }
+  }
   return ""
 }
+
+set before $failures
+set used_kinds {}
+dict for {name function} $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "listed $name is not in the layout"
+    continue
+  }
+  if {[group_of $inst] eq ""} {
+    fail "listed $name is not a spare cell of a group"
+    continue
+  }
+  if {[kind_of $inst] eq "TIELOx1"} {
+    fail "listed $name is a tie cell"
+    continue
+  }
+  if {![llength [uses_of $inst]]} {
+    fail "listed $name is not used: its inputs are tied and its outputs open"
+    continue
+  }
+  dict incr used_kinds [kind_of $inst]
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend faults "used spare $pin is open"
+      } elseif {[on_tie_net $iterm]} {
+        lappend faults "used spare $pin is still on tie net [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "used spare $pin drives no load"
+      }
+    }
+  }
+  set clock ""
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![on_tie_net $clock_pin]} {
+    set clock [clock_root $clock_pin]
+    if {$clock ni {clk_core clk_cfg}} {
+      lappend faults "used spare $name/CLK is on net [[$clock_pin getNet] getName], which no clock of the block drives"
+    }
+  }
+  note [format "used  %-28s %-8s %-12s %s%s" $name [kind_of $inst] [group_of $inst] $function \
+    [expr {$clock eq "" ? "" : " (clock $clock)"}]]
+  foreach fault $faults { fail $fault }
+}
+if {$list_given} {
+  note [format "%-12s %6s" kind used]
+  foreach kind [lsort [dict keys $used_kinds]] {
+    note [format "%-12s %6d" $kind [dict get $used_kinds $kind]]
+  }
+  note [format "%-12s %6d" total [tcl::mathop::+ 0 {*}[dict values $used_kinds]]]
+}
+
+set unlisted {}
+foreach {group cells} $groups {
+  foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} continue
+    set uses [uses_of $inst]
+    if {[llength $uses]} { lappend unlisted [list [$inst getName] $uses] }
+  }
+}
+foreach cell [lrange $unlisted 0 9] {
+  lassign $cell name uses
+  fail "$name is used but not on the list of used spares ([join $uses {, }])"
+}
+if {[llength $unlisted] > 10} {
+  fail "[expr {[llength $unlisted] - 10}] more spares are used but not listed"
+}
+
+# A tie cell is left without loads once a fix has taken every input that it
+# tied, which is accepted only where the group has a used spare.
+set idle_ties 0
+foreach {group cells} $groups {
+  set group_used 0
+  foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} { set group_used 1 }
+  }
+  foreach inst $cells {
+    if {[kind_of $inst] ne "TIELOx1"} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} { incr loads }
+      }
+    }
+    if {$loads} continue
+    if {$group_used} {
+      incr idle_ties
+    } else {
+      fail "tie cell [$inst getName] drives no input"
+    }
+  }
+}
+if {$list_given} {
+  note "tie cells: $idle_ties left without loads beside used spares"
+  if {$failures == $before} {
+    pass "used: [dict size $used] listed spares in use, every input off its tie net and every output loaded,\
+      no other spare in use"
+  }
+}
+
+# INPUTS TIED
+# Every input of an unused spare cell is on a net that a spare tie cell of
+# the same group drives and that reaches only spare inputs of that group.
 set before $failures
 set tie_nets {}
 set inputs 0
 foreach {group cells} $groups {
   foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [inputs_of $inst] {
       incr inputs
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -315,12 +528,12 @@ if {$failures == $before} {
 }
 
 # OUTPUTS OPEN
-# A spare output has no net, or a net with no other pin.
+# An unused spare's output has no net, or a net with no other pin.
 set before $failures
 set outputs 0
 foreach {group cells} $groups {
   foreach inst $cells {
-    if {[kind_of $inst] eq "TIELOx1"} continue
+    if {[kind_of $inst] eq "TIELOx1" || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       incr outputs
@@ -336,22 +549,14 @@ if {$failures == $before} {
 }
 
 # SCAN AND CLOCK
-# A spare flop's scan input and the clock pins of spare flops and clock
-# gates must be on a spare tie net, and the flop's output open.
-proc on_tie_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![string match spare_* [$net getName]]} { return 0 }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]
-        && [string match spare_* [[$driver getInst] getName]]} { return 1 }
-  }
-  return 0
-}
+# An unused spare flop's scan input and the clock pins of unused spare flops
+# and clock gates must be on a spare tie net, and the flop's output open.
 set flops 0
 set chained {}
 set clocked {}
 foreach {group cells} $groups {
   foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} continue
     set scan_in [$inst findITerm SI]
     set clock_pin [$inst findITerm CLK]
     if {$scan_in ne "NULL"} {

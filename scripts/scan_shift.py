@@ -60,11 +60,33 @@ def sequential_models(masters):
     return "`timescale 1ns/1ps\n" + "\n".join(models)
 
 
-def chain_link(text):
+def used_spares():
+    """The spares that a fix has used, from the list that USED_SPARES names."""
+    path = os.environ.get("USED_SPARES", "")
+    if not path:
+        return None
+    names = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if words:
+                    names.append(words[0])
+    except OSError as error:
+        fail(f"can't read the list of used spares {path}: {error.strerror}")
+    return names
+
+
+def in_chains(name, used):
+    """Spare flops (spare_*) stay out of the chains unless the list names them."""
+    return not name.startswith("spare_") or name in (used or [])
+
+
+def chain_link(text, used):
     """A flop whose scan input is the output of another: (previous, flop, flops)."""
     flops = {}
     for master, name, start, pins in instances(text):
-        if master.startswith("SDF") and not name.startswith("spare_"):
+        if master.startswith("SDF") and in_chains(name, used):
             flops[name] = (start, pins, dict(PIN.findall(pins)))
     by_output = {pins["QN"].strip(): name for name, (_, _, pins) in flops.items()}
     for name in sorted(flops):
@@ -80,14 +102,14 @@ def rewire(text, flops, name, net):
     return text[:start] + changed + text[start + len(body):]
 
 
-def drop_flop(text):
-    previous, name, flops = chain_link(text)
+def drop_flop(text, used):
+    previous, name, flops = chain_link(text, used)
     print(f"scan shift: self-check drops {previous} ahead of {name}")
     return rewire(text, flops, name, flops[previous][2]["SI"].strip())
 
 
-def invert_link(text):
-    previous, name, flops = chain_link(text)
+def invert_link(text, used):
+    previous, name, flops = chain_link(text, used)
     print(f"scan shift: self-check inverts the link from {previous} to {name}")
     source = flops[previous][2]["QN"].strip()
     text = rewire(text, flops, name, "scan_self_check")
@@ -152,14 +174,24 @@ def main():
     with open(netlist) as handle:
         text = handle.read()
     masters = {master for master, _, _, _ in instances(text)}
-    # Spare flops (spare_*) are outside the chains by design.
+    used = used_spares()
     scan_flops = sum(1 for master, name, _, _ in instances(text)
-                     if master.startswith("SDF") and not name.startswith("spare_"))
+                     if master.startswith("SDF") and in_chains(name, used))
     spares = sum(1 for master, name, _, _ in instances(text)
-                 if master.startswith("SDF") and name.startswith("spare_"))
+                 if master.startswith("SDF") and not in_chains(name, used))
     if scan_flops == 0:
         fail(f"{netlist} holds no scan flop")
-    if spares:
+    if used is not None:
+        names = {name for _, name, _, _ in instances(text)}
+        missing = [name for name in used if not name.startswith("spare_") or name not in names]
+        if missing:
+            fail(f"the list of used spares names {len(missing)} cells that are no spare cell of the netlist: "
+                 f"{' '.join(missing[:5])}")
+        used_flops = sorted(name for master, name, _, _ in instances(text)
+                            if master.startswith("SDF") and name.startswith("spare_") and name in used)
+        print(f"scan shift: {spares} spare flops skipped, used spare flops counted: {len(used_flops)} "
+              f"({' '.join(used_flops) or 'none'}), {scan_flops} scan flops expected in the chains")
+    elif spares:
         print(f"scan shift: {spares} spare flops skipped, {scan_flops} scan flops expected in the chains")
 
     if not self_check:
@@ -172,7 +204,7 @@ def main():
     for name, mutate in [("dropped_flop", drop_flop), ("inverted_link", invert_link)]:
         broken = os.path.join(build, f"{name}.v")
         with open(broken, "w") as handle:
-            handle.write(mutate(text))
+            handle.write(mutate(text, used))
         if simulate(command, platform, build, broken, scan_flops, masters, name, added_flops):
             fail(f"the copy with a {name.replace('_', ' ')} passed")
     print("scan shift: self-check PASS, both broken copies failed")
