@@ -29,6 +29,12 @@ copy_without_scan_out $placed_netlist $equiv_dir/in/placed.v
 file delete -force $equiv_dir/in/stages
 file copy $stages_dir $equiv_dir/in/stages
 
+# threads (EQUIV_THREADS, else 8)
+set threads 8
+if {[info exists ::env(EQUIV_THREADS)]} {
+  set threads $::env(EQUIV_THREADS)
+}
+
 proc write_job {file golden candidate golden_x} {
   set quoted [join [lmap library $::libraries { format '%s' $library }] ", "]
   set job [open $file w]
@@ -46,7 +52,7 @@ proc write_job {file golden candidate golden_x} {
   puts $job "constants: {scan_en: 0}"
   puts $job "ignored_cells: \['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL'\]"
   puts $job "hints: \['in/stages'\]"
-  puts $job "threads: 8"
+  puts $job "threads: $::threads"
   puts $job "budget_wall_s: 1200"
   puts $job "report_json: '[file rootname [file tail $file]].json'"
   close $job
