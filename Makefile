@@ -45,7 +45,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/layout.mk
 include flow/eco.mk
+include flow/idle.mk
 include tools/eco_eqcheck.mk
+include tools/idle_eqcheck.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/footprint.mk
@@ -113,12 +115,14 @@ SIGNOFF_ARGS :=
 
 ifeq ($(DERIVATIVE),compact)
 # The derivative is signed off from the patched copy's root, as the ECO
-# levels are, with the released block's own checks and the spare cell check.
+# levels are, with the released block's own checks and the spare cell check,
+# and then its idle-status ECO (flow/idle.mk).
 signoff: layout eco-source
 	status=0; \
 	( cd $(ECO_SOURCE) && signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) ) || status=1; \
 	python3 scripts/check_hold_margin.py build/signoff/$(LEVEL)/report.json || status=1; \
 	$(MAKE) --no-print-directory layout-checks check-spare-cells xcheck-netlist xcheck-routed || status=1; \
+	$(MAKE) --no-print-directory idle-signoff SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 else
 signoff: layout eco-layout
