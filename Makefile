@@ -87,23 +87,30 @@ ci-grade:
 	$(MAKE) --no-print-directory -j 1 ci-flow SPEED_GRADE=1g1
 
 # The minimum-level ECO: the patch applied to a copy, the model test and
-# unit testbenches on that copy, then its design description and the bench
-# for both grades' ECO levels.
+# unit testbenches on that copy and on the idle-status ECO's copy, then its
+# design description and the bench for both grades' ECO levels.
 .PHONY: ci-eco
-ci-eco: eco-source
+ci-eco: eco-source idle-source
 	$(MAKE) --no-print-directory -j 1 eco-test
+	$(MAKE) --no-print-directory -j 1 idle-test
 	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_minlod.toml --only lock,design,bench --out build/signoff/ci_minlod
 	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_1g1_minlod.toml --only lock,design,bench \
 	  --out build/signoff/ci_1g1_minlod
 
 # The compact derivative: its design description and the bench from the
 # patched copy, then its flow through global placement with the floorplan
-# and scan check, early sign-off and the equivalence proof.
+# and scan check, early sign-off and the equivalence proof. Then its
+# idle-status ECO: the lock, design and bench from that patched copy, and
+# the reference netlist built from the derivative's synthesis with its proof
+# against the patched RTL.
 .PHONY: ci-compact
-ci-compact: eco-source
+ci-compact: eco-source idle-source
 	cd $(ECO_SOURCE) && signoff run signoff/amravati_tex_compact.toml --only lock,design,bench \
 	  --out build/signoff/ci_compact
 	$(MAKE) --no-print-directory -j 1 ci-flow DERIVATIVE=compact
+	cd $(IDLE_SOURCE) && signoff run signoff/amravati_tex_compact_idle.toml --only lock,design,bench \
+	  --out build/signoff/ci_compact_idle
+	$(MAKE) --no-print-directory -j 1 idle-reference-eqcheck DERIVATIVE=compact
 
 # SIGN-OFF
 # Every level from the RTL to the GDS, the sign-off command, and the

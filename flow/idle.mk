@@ -13,6 +13,7 @@ IDLE_LEVEL := amravati_tex_compact_idle
 IDLE_VARIANT := compact_idle
 IDLE_BUILD := build/compact_idle
 IDLE_USED_SPARES := eco/status_idle.spares
+IDLE_SYNTH_DIR := $(IDLE_BUILD)/synth
 IDLE_FLOW_WORK := $(IDLE_BUILD)/flow/orfs
 IDLE_RESULTS := $(IDLE_FLOW_WORK)/results/asap7/amravati_tex/$(IDLE_VARIANT)
 IDLE_LOGS := $(IDLE_FLOW_WORK)/logs/asap7/amravati_tex/$(IDLE_VARIANT)
@@ -158,3 +159,9 @@ idle-arcs:
 	  python3 scripts/compare_port_arcs.py --ports 'axi_*' $(HANDOFF_DIR)/amravati_tex_$$corner.lib \
 	    $(IDLE_HANDOFF_DIR)/amravati_tex_$$corner.lib > $(IDLE_BUILD)/arcs_$$corner.rpt || status=1; \
 	  cat $(IDLE_BUILD)/arcs_$$corner.rpt; done; exit $$status
+
+# PICTURE
+# The ECO layout with its used spares and their nets marked, for runs/.
+idle-picture: $(IDLE_FINAL_DEF)
+	PICTURE=runs/idle_layout_compact.png PICTURE_RESOLUTION=0.27 USED_SPARES=$(IDLE_USED_SPARES) \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(IDLE_FINAL_DEF) openroad -exit -no_init -gui flow/scripts/picture_idle.tcl

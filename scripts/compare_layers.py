@@ -58,7 +58,8 @@ def shapes(text, section_name, vias):
             continue
         net = words[1]
         for path in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\b|\bNEW\b", statement)[1:]:
-            path = re.split(r"\+\s*(?:USE|SOURCE|WEIGHT|PROPERTY|SHAPE\s+\S+)\b", path)[0]
+            path = re.sub(r"\+\s*(?:SHAPE|MASK)\s+\S+", " ", path)
+            path = re.split(r"\+\s*(?:USE|SOURCE|WEIGHT|PROPERTY)\b", path)[0]
             words = path.split()
             if not words:
                 continue
