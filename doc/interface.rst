@@ -304,14 +304,12 @@ Through the resets:
   the pin is low, bit 1 is 0 in every read whose edge ``E - 1`` is ``F``
   or later, through the reset and until the update sequence after the
   release has finished. That sequence counts as pending, so the rule above
-  gives 0 until it has finished. A read at ``E = F + 1`` can still return
-  1.
+  gives 0 until it has finished. A read at ``E = F`` can still return 1.
 - ``rst_cfg_n`` alone: the slave takes no read during the reset, and the
   core's idle state is not reset by it. The sequence after the release is
-  pending, so bit 1 reads 0 until it has finished. With edges counted as
-  in Configuration reset alone, ``UPDATE_BUSY`` reads 0 from edge
-  ``c + 2``, and ``IDLE`` can read 1 from the first ``clk_cfg`` edge at or
-  after ``c + 3``.
+  pending, so bit 1 reads 0 until it has finished, and by the rule above
+  it can read 1 only in a read whose edge ``E`` lies two ``clk_core``
+  edges or more after the edge that ends that sequence.
 - Both together: both of the above.
 
 ``IDLE`` says nothing about a request not yet transferred. A footprint

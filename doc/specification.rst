@@ -907,8 +907,10 @@ goes into chain 7's ``clk_cfg`` segment). Such a fix changes metal and
 vias only.
 
 A used spare keeps its ``spare_`` name, so the used spares stand in one
-committed list, which the scan stitch, the floorplan check, the scan shift
-simulation and the spare-cell check all read. They skip only the spares
+committed list (eco/status_idle.spares, named to each script by the
+environment variable ``USED_SPARES``), which the scan stitch, the
+floorplan check, the scan shift simulation, the clock tree check and the
+spare-cell check all read. They skip only the spares
 that are not on it: a used flop is stitched, shifted through its chain and
 counted, and the spare-cell check counts the listed cells as used and
 checks the rest as before (review item I2).
@@ -938,45 +940,58 @@ their checksums (review item I3).
 
 Every cell, fill cells included, keeps its master and place. No cell is
 added, removed, resized, moved or given another threshold voltage, and only
-metal and via shapes and the connections of cells change. The change is
-estimated at 1 flop, 3 to 12 logic cells and up to 2 hold delay cells,
-well within one pool and its neighbouring grid groups:
+metal and via shapes and the connections of cells change. The plan
+estimated 1 flop, 3 to 12 logic cells and up to 2 hold delay cells. The
+change takes 1 flop and 20 gates, because the derivative's netlist has no
+net for ``pipeline_idle``: synthesis merged it into the enable of the
+shadow copy's clock gate, together with the sequence state and the settle
+count. The cone is therefore rebuilt from 13 nets of that enable's tree
+that carry pipeline terms alone, and no hold delay cell was needed:
 
 .. list-table::
    :header-rows: 1
 
    * - function
      - spare cells
-   * - the idle cone of ``pipeline_idle``, ``res_valid``, ``core_busy``,
-       ``request_q``, ``aw_held``, ``w_held`` and the synchronized core
-       reset
-     - two-input NAND and NOR gates and AOI22 cells of the nearest grid
-       groups and the walker or the tags and fill pool
+   * - the idle cone: the 13 pipeline nets, the accumulator's head valid
+       (``res_valid``), the synchronized core reset and ``w_held``, as four
+       AND4 groups of two NAND2 and one NOR2 each and an AND of the groups
+       (NAND2, NAND2, NOR2), then with NOR(UPDATE_BUSY's source,
+       ``aw_held``), which covers ``core_busy`` and ``request_q``, in an
+       OA22 used as AND2
+     - 10 NAND2 and 6 NOR2 of the grid groups and the walker pool, and one
+       OA22 of the walker pool
    * - ``status_idle_q``
      - one spare scan flop of the configuration pool, its clock pin on the
-       nearest ``clk_core`` leaf net of an ungated group and its scan
-       enable on ``scan_en``, stitched into a ``clk_core`` run of the
-       nearest chain between two neighbours, so that no chain gains a
-       clock change or a lockup latch
-   * - bit 1 at the read mux (``status_idle_q`` and not bit 0's source, for
-       a read of 0x004)
-     - an AOI or NOR gate with an AND-OR cell of the configuration pool
+       nearest ``clk_core`` leaf net of the ungated tree and its scan
+       enable on the next flop's scan enable net, stitched into a
+       ``clk_core`` run of a chain between two neighbours of the update
+       unit, so that no chain gains a clock change or a lockup latch
+   * - bit 1 at the read mux: ``status_idle_q`` and not bit 0's source
+       (NOR2), the 0x004 decode (OA22 used as AND2), and an AO22 that ORs
+       the two into the bit's other terms ahead of the read data register
+     - one NOR2, one OA22 and one AO22 of the configuration pool
    * - hold
-     - spare hold delay cells only
+     - spare hold delay cells only (none needed)
 
-The change is written as a script on the routed database. Each new
-function names the spare cell that it takes, found by query as the nearest
-free spare of its kind to its loads. Each reconnected input leaves its tie
-net, the flop's clock, scan enable and chain neighbours are connected, and
-the used spares go into the committed list. Only the changed nets are
-routed, on the routed database, as a stage of its own with its database
-saved. The limits let metal and vias of M1 to M7 change and keep M8, V8 and
-M9. We aim at M1 to M5 and their vias, with M6 and above unchanged, and
-hold neighbouring wires where the router would otherwise move them. The
-router can still move a neighbour, so the run record reports the shapes
-changed on each layer, and a miss of that aim is reported there. Hold is
-repaired with spare hold delay cells only, and no repair command that adds
-or resizes cells runs.
+The change is written as a script on the routed database
+(flow/scripts/eco_idle.tcl). Each new function names the spare cell that
+it takes, found by query as the nearest free spare of its kind to the pins
+that it joins (the nearest pins of its input nets and the spares already
+taken for its inputs), so that the existing nets gain short branches. Each
+reconnected input leaves its tie net, the flop's clock, scan enable and
+chain neighbours are connected, and the stage fails unless the spares that
+it took equal the committed list. Only the changed nets are routed, on the
+routed database, as a stage of its own with its database saved. A net
+that loses a pin, and every new net, is routed again. A net that only
+gains a pin keeps its wires and gets the branch, so that long nets keep
+their upper layers. The limits let metal and vias of M1 to M7 change and
+keep M8, V8 and M9. We aimed at M1 to M5 and their vias, with M6 and above
+unchanged. The router moved no neighbouring net, but it took M6 for short
+branches and some new nets, and M7 on one gaining net, so that aim was
+missed. The run record gives the shapes changed on each layer and the
+attempts. Hold is repaired with spare hold delay cells only, and no repair
+command that adds or resizes cells runs.
 
 The ECO's limits include the derivative's unchanged, add a ``[frozen]``
 table that keeps the ports, pins, pin order, outline, base layers and

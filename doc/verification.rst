@@ -957,3 +957,93 @@ cells reach no port, so these runs do not exercise them; the spare cell
 check holds their ties, open outputs and scan and clock pins, and the
 equivalence proofs of the placed and the routed netlist (spare cells
 included) hold the rest.
+
+
+Idle-status ECO
+~~~~~~~~~~~~~~~
+
+``amravati_tex_compact_idle`` runs the bench from its patched copy
+(``design_compact_idle.json``), with ``test=idle`` in place of the second
+seed of ``test=resets``. The model gives ``STATUS`` bit 1 only at the idle
+level (``SamplerState(idle_level=True)``): its ``StatusTimeline`` takes the
+idle terms at each ``clk_core`` edge and returns the word that a read
+gets at its ``AR`` edge E, with ``UPDATE_BUSY`` as it stands at E and
+``IDLE`` from the terms two ``clk_core`` edges earlier. Where a case does
+not fix a term, a read that depends on it is left unchecked. The other
+cases read ``STATUS`` unchecked, as before, so their case files are
+generated again byte for byte.
+
+``test=idle`` (tests/cases/idle.hex, 237 footprints, 259 checked and 26
+unchecked ``STATUS`` reads) reads ``STATUS``:
+
+- with the pipeline drained, then with a footprint presented right after
+  ``IDLE`` reads 1, which is accepted and matches the model (review I5);
+- in mid-traffic, with fills held and with one result held at the port;
+- at exact edges through the read-back of a ``STATUS`` write (edge n + 4),
+  with the last result or a new footprint taken at n + 2, n + 3 and n + 4;
+- while the slave holds a write on ``AW`` or ``W`` (``STATUS``, unmapped,
+  a face base, ``CONTROL``; both channel orders);
+- at each ``clk_cfg`` offset from 0 to 22 around a state write and an
+  invalidate, with the pipeline drained and with the sequence stretched by
+  held fills (review I1: never ``IDLE`` with ``UPDATE_BUSY``, never
+  ``IDLE`` while a write waits);
+- across ``rst_core_n`` alone, from idle and in mid-traffic, with a write
+  waiting, and in the first read after its release (review I4);
+- across ``rst_cfg_n`` alone, in mid-traffic and eight times from idle,
+  and in the first read after its release; and across both resets.
+
+We saw it fail on the RTL without the bit (release 1.3's) and on seven
+damaged copies of the change: without the ``write_taken`` term, the result
+term, the pipeline term, the ``core_busy`` term, with one more register of
+latency, with no register, and without both the ``request_q`` term and the
+read mask together. Three damaged copies pass, and at the ports they
+behave as the change does:
+
+- Without the synchronous reset of ``status_idle_q``: ``pending_core`` is
+  set at the first edge of a core reset, so ``UPDATE_BUSY`` masks bit 1
+  from the next edge until the sequence after the release has finished.
+  Only the four-state reset check sees the flop itself.
+- Without the ``request_q`` term alone, or without the read mask alone:
+  each covers review I1 by itself. ``request_q`` is a ``clk_cfg`` register
+  and holds one value over the two ``clk_core`` edges of the latency, and
+  ``core_busy`` can rise in between only at a reset edge or at a
+  ``clk_cfg`` edge where ``arready`` is low.
+
+The unit bench of the configuration unit (tests/unit/tb_tex_cfg.sv) drives
+the new ``result_held`` input, reads ``STATUS`` as 2 with the pipeline
+drained, and checks ``IDLE`` at the unit: a held result with its exact
+one-edge latency, a footprint in flight, ``AW`` and ``W`` held, the
+sequence, and each reset. On the patched copy the model test (26 tests),
+the six unit benches, the bench (12 runs), coverage (lines 99.9%, 1068 of
+1069; branches 99.5%, 599 of 602) and mutants (29 of 30 over all modules,
+18 of 20 in control logic) passed. No mutant was drawn in the new logic.
+The three survivors lie in release 1.3's logic and are equivalent at the
+ports:
+
+- ``tex_cfg_update.v`` line 99, ``settle[1]`` inverted in
+  ``settle + 2'd1``: the count runs 0, 3, 2 in place of 0, 1, 2, and its
+  readers compare it with 2 only.
+- ``tex_crossbar.v`` line 59, the reset term of the data gate inverted: the
+  data registers load on every cycle, and every later stage reads them
+  only under its valid flag.
+- ``tex_walker.v`` line 101, the reset term of FIFO entry 1 stuck at 0:
+  entry 1 is written before it is read after any reset.
+
+Not covered by the bench:
+
+- The exact edges where ``IDLE`` goes from 0 to 1 at the start of a
+  write's sequence and back at its end: the 26 unchecked reads straddle
+  them, because the bench draws an ``AR`` delay of 0 to 2 ``clk_cfg``
+  edges and has no operation that places a read there. The unit bench
+  checks the unit's latency exactly.
+- The fill unit's part of ``pipeline_idle`` apart from the miss queue's:
+  every fill has a probe waiting in the miss queue.
+- ``core_busy`` at the end of a core reset's sequence (edge 8 after the
+  release), which no operation of the bench reaches; after a
+  configuration reset it is reached at edge 10.
+
+The spare cells that the change uses are covered by the equivalence proof
+of the ECO layout's netlist against the reference, the gate-level runs of
+the bench, the scan shift simulation through the chain that holds the new
+flop, and the four-state reset check on the reference and on the ECO
+netlist.
