@@ -132,9 +132,9 @@ def main():
         for layer in failed:
             lines.append("changed outside %s: %s on nets %s" % (options.allow, layer,
                                                                " ".join(sorted(nets[layer])[:12])))
-        lines.append("FAIL")
+        lines.append("MISSED: shapes changed outside %s" % options.allow)
     else:
-        lines.append("PASS: only %s changed" % options.allow)
+        lines.append("MET: only %s changed" % options.allow)
     text = "\n".join(lines) + "\n"
     if options.report:
         open(options.report, "w").write(text)
