@@ -473,8 +473,9 @@ through the change in ordinary operation, at resets and mode changes, and
 against the budgets. The locked ``[frozen]`` table and the goal of 0 added
 cells, the spare kinds within reach, the synchronous ``clk_core`` to
 ``clk_cfg`` read path and one new sink on an ungated leaf held. The plan
-was fixed as below, and the limits needed no change. None of the covering
-tests has run on the ECO yet.
+was fixed as below, and the limits needed no change. Runs 35 and 38 are
+the ECO level's sign-off and release runs (runs, Runs 34 and 35, Release
+1.4).
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +496,10 @@ tests has run on the ECO yet.
      - The slave's start request (``request_q``) is in the ``IDLE`` cone,
        and bit 1 at the read mux is ``status_idle_q`` and not bit 0's
        source.
-     - bench case ``idle``: ``STATUS`` read in each cycle around a state
-       write and an invalidate
+     - bench case ``idle``: ``STATUS`` read at each ``clk_cfg`` offset
+       around a state write and an invalidate, passing in runs 35 and 38;
+       it fails on a copy without the ``request_q`` term and the read mask
+       (verification notes, Idle-status ECO)
    * - I2
      - The used spare flop keeps its ``spare_`` name, and the scan stitch,
        the floorplan check and the scan shift check skip every ``spare_``
@@ -506,9 +509,10 @@ tests has run on the ECO yet.
      - One committed list of used spares, read by the stitch, the
        floorplan check, the scan shift check and the spare-cell check,
        which skip only the unused spares.
-     - scan shift simulation of the ECO layout with the new flop; the
-       floorplan check; the spare-cell check, which reads the list and is
-       seen failing on a used spare left off it
+     - scan shift simulation of the ECO layout with the new flop (11,993
+       flops, run 35); the floorplan check and the clock tree check of the
+       ECO layout; the spare-cell check, which reads the list and fails
+       with ``spare_grid_3_1_nand2x1_0`` left off it (run 35)
    * - I3
      - Both flow variants wrote under build/compact, so the ECO's views
        and saved databases land where release 1.3's derivative views were,
@@ -516,7 +520,7 @@ tests has run on the ECO yet.
      - medium
      - The ECO's results and views go under build/compact_idle, and the
        start is read from build/compact.
-     - the derivative's final DEF MD5 in release 1.4,
+     - the derivative's final DEF MD5 in release 1.4 (run 38),
        c746f8a023ea8860ed8a76351ee6fd15
    * - I4
      - The plan gave the new flop no reset and argued from asynchronous
@@ -529,7 +533,9 @@ tests has run on the ECO yet.
        as a gate in its D cone, so ``IDLE`` reads 0 from the first edge of
        a core reset plus the read latency. ``clk_core`` runs during reset.
      - bench case ``idle`` across ``rst_core_n`` alone and in the first
-       cycle after it; the four-state reset check on the ECO netlist
+       read after it, where ``UPDATE_BUSY`` masks the flop, so only the
+       four-state reset check sees it: it passes on the reference and on
+       the ECO netlist (run 35)
    * - I5
      - Found while fixing I1: ``IDLE`` reports the pipeline only, and a
        request presented after the read is accepted, so a power manager

@@ -870,8 +870,116 @@ wait for ``IDLE`` there.
 AXI4-Lite arcs against the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below comes from the idle level's hand-off run, which compares
-its AXI4-Lite arcs with the derivative's.
+``make DERIVATIVE=compact idle-arcs`` compares the idle level's Liberty
+arcs of the ``axi_*`` ports with the derivative's (run 35's views against
+the derivative's rebuilt ones). Every other port's arcs are equal within
+0.1 ps, and the footprint check (``idle-footprint-check``) finds the die,
+778 pins in order, 8 bank places and the abstract equal. Differences of
+0.1 ps and more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - derivative
+     - idle ECO
+     - cause
+   * - SS
+     - ``axi_araddr[2]`` setup, fall
+     - 176.8 ps
+     - 198.6 ps
+     - The 0x004 decode of the new read bit loads the decode nets of
+       ``axi_araddr[2]`` and ``axi_araddr[8]`` to ``[11]``.
+   * - SS
+     - ``axi_araddr[8]`` setup, fall / rise
+     - 184.7 / 140.5 ps
+     - 206.1 / 144.2 ps
+     - the same
+   * - SS
+     - ``axi_araddr[5]`` setup, fall
+     - 156.1 ps
+     - 168.2 ps
+     - the same decode tree
+   * - SS
+     - ``axi_araddr[6]``, ``[7]`` setup, rise
+     - 148.2, 147.4 ps
+     - 150.2, 151.6 ps
+     - the same decode tree
+   * - SS
+     - ``axi_araddr[0]`` hold, rise / fall
+     - 34.1 / -0.3 ps
+     - 22.6 / -12.8 ps
+     - The bit's decode path is longer, so less hold is needed.
+   * - FF
+     - ``axi_araddr[0]`` hold, rise / fall
+     - 28.6 / 8.8 ps
+     - 22.1 / 3.9 ps
+     - the same
+   * - FF
+     - ``axi_araddr[8]`` setup, fall
+     - 104.3 ps
+     - 106.3 ps
+     - the same decode tree
+   * - SS, FF
+     - other ``axi_araddr``, ``axi_awvalid`` and ``axi_wdata[18]`` arcs
+     - 
+     - within 0.2 ps (0.3 ps at ``axi_araddr[3]`` FF, 0.9 ps at
+       ``axi_araddr[1]`` FF hold)
+     - new extraction of the rewired nets
+
+No output arc changes, and the port budgets hold with the new arcs
+(sign-off's slack and port checks, run 35).
+
+Ports outside the models' tolerance, idle-status ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make DERIVATIVE=compact idle-handoff-check`` on run 35's views,
+against its sign-off figures. The ports and causes are the derivative's,
+with figures within 0.2 ps of its own list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -120.5 ps, flat 53.0 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the release).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -79.8 ps, flat 24.1 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -75.5 ps, flat 29.3 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -51.5 ps, flat 11.9 ps, for the same reason.
+   * - SS
+     - ``axi_araddr*``
+     - setup
+     - Every ``axi_araddr`` bit but bit 8: the model asks 9.5 to 10.1 ps
+       more setup than flat timing (``axi_araddr[0]`` 219.2 ps against
+       209.6 ps), pessimistic, as on the derivative.
+   * - FF
+     - ``axi_araddr*``
+     - setup
+     - Every bit but bit 8, 7.3 to 8.3 ps pessimistic (``axi_araddr[0]``
+       129.5 ps against 121.2 ps).
+   * - SS
+     - ``fill_data_valid``
+     - hold
+     - Model 128.6 ps, flat 123.1 ps, 5.5 ps pessimistic, as on the
+       derivative.
 
 
 Hand-off views

@@ -39,6 +39,11 @@ of each run.
        cells (release 1.3)
      - ``DERIVATIVE=compact``
      - build/compact
+   * - ``amravati_tex_compact_idle``
+     - ``STATUS.IDLE`` made in metal on the derivative's layout with its
+       spare cells (release 1.4)
+     - the ``idle-`` targets with ``DERIVATIVE=compact``
+     - build/compact_idle
 
 
 Released block, 1.0 GHz
@@ -346,6 +351,50 @@ equivalence item (``tool:``, the project's proof standing in) and the
 1.1 GHz grade's ``fill_req_ready`` model at the grade and its ECO level,
 both in signoff/pending. The figures through the banks remain estimates.
 
+Idle-status ECO
+---------------
+
+``amravati_tex_compact_idle`` (``make DERIVATIVE=compact idle-layout``,
+results and views under build/compact_idle) is the compact derivative
+with ``STATUS.IDLE``, made in metal on the derivative's final database
+with 21 of its spare cells (specification, Idle status and Idle-status
+ECO). No cell is added, removed, resized or moved, and the fill is
+unchanged. ``make signoff DERIVATIVE=compact`` signs it off after the
+derivative, from its own patched copy's root, with the derivative's own
+checks on the ECO layout and the list of used spares. Its figures in the
+results table are from run 35 on 66ae807 (runs 34 and 35); a clean
+checkout of 3ce5fca built the same final DEF (MD5
+0c16a62c790a09fdb6aab23327f244f8) from the derivative's
+(c746f8a023ea8860ed8a76351ee6fd15).
+
+.. image:: ../runs/idle_layout_compact.png
+   :width: 400
+   :alt: the idle-status ECO layout with its used spares, run 34
+
+What it costs: 21 of 896 spare cells (one of the 88 spare flops), 63 nets
+routed again, 442 um of wire. Timing, clock, IR drop and area figures are
+the derivative's within 0.3 ps and 0.1 points. The AXI4-Lite address pins
+need up to 22 ps more setup in the SS model, from the new 0x004 decode on
+their decode nets (integration notes, Idle-status ECO).
+
+Known weaknesses of the ECO level:
+
+- The routing aim of M1 to M5 alone was missed: M6 changed on 9 rewired
+  nets (9 shapes removed, 20 added) and M7 on one (6 removed, 4 added).
+  No neighbouring net moved. Limiting the detailed router to M5 broke the
+  routed database (run 34).
+- The cone takes 20 gates against the plan's 3 to 12, since
+  ``pipeline_idle`` is no net of the derivative. 875 spares are left;
+  14 of the grid groups' 144 NAND2 and NOR2 gates are used, in six groups
+  around the update unit and the setup stages.
+- The bench cannot place a ``STATUS`` read at the edges where ``IDLE``
+  changes at the start and end of a write's sequence (26 reads unchecked),
+  and the synchronous reset of ``status_idle_q`` is masked at the ports by
+  ``UPDATE_BUSY``; the unit bench and the four-state reset check cover
+  those (verification notes, Idle-status ECO).
+- Its models carry the derivative's listed ports (``axi_araddr`` setup,
+  ``fill_data_valid`` hold at SS, the resets), with the same causes.
+
 
 Test streams
 ------------
@@ -362,7 +411,11 @@ sign-off's lock, design and bench checks on both ECO levels. It needs the
 ``patch`` command. A fifth runs the compact derivative's lock, design and
 bench checks from that copy, then its flow through global placement with
 the spare cells, its floorplan and scan check, the early sign-off and the
-equivalence proof of the placed netlist.
+equivalence proof of the placed netlist. The same stream then runs the
+idle-status ECO's lock, design and bench checks from its own patched copy,
+and builds its reference netlist from the derivative's synthesis and
+proves it equal to the patched RTL. The ECO stream also runs the model
+test and the unit testbenches on the idle-status copy.
 
 
 Building a release
@@ -394,6 +447,9 @@ For the compact derivative, with release 1.0's views built:
    make signoff DERIVATIVE=compact SIGNOFF_ARGS=--release
    make handoff handoff-check DERIVATIVE=compact
    make footprint-compare-compact
+   make idle-handoff-check idle-footprint-check idle-arcs DERIVATIVE=compact
+
+The first command also builds and signs off the idle-status ECO.
 
 ``make signoff`` writes the sign-off runs to build/signoff/amravati_tex
 and build/signoff/amravati_tex_minlod, which the read-in checks compare
@@ -405,7 +461,8 @@ Hand-off views
 
 The views land in build/handoff, and the ECO's in build/eco/handoff
 (build/1g1/handoff and build/1g1/eco/handoff for the grade,
-build/compact/handoff for the derivative). The integration notes say how
+build/compact/handoff for the derivative, build/compact_idle/handoff for
+its idle-status ECO). The integration notes say how
 the top uses them.
 
 .. list-table::
@@ -444,7 +501,8 @@ the layout, sign-off, check, hand-off and power targets take
    * - ``make layout``
      - RTL to routed GDS, a database saved after each stage
    * - ``make signoff``
-     - the released layout and its minimum-level ECO, the whole sign-off
+     - the released layout and its minimum-level ECO (with
+       ``DERIVATIVE=compact``, the derivative and its idle-status ECO), the whole sign-off
        run of each level, and the project's own checks on each (clock
        insertion delay, skew and slew at every register and bank clock
        pin, SLVT share, utilization and aspect, the walker loop's slack,
@@ -494,6 +552,26 @@ the layout, sign-off, check, hand-off and power targets take
        edges, layers and order equal, die, pin and bank places listed as
        changed, and the same comparison on copies with pins swapped or
        moved, which must fail
+   * - ``make idle-layout``, ``make idle-signoff``, ``make idle-checks``
+       (``DERIVATIVE=compact``)
+     - the idle-status ECO: patched copy, the metal-only stage on the
+       derivative's final database, report and GDS; its sign-off from the
+       copy's root; the derivative's own checks on it with the list of used
+       spares, the four-state check on the reference and the ECO netlist,
+       the proof of the ECO netlist against the reference and the shapes
+       changed per layer (``idle-layers``)
+   * - ``make idle-resynth``, ``make idle-reference``,
+       ``make idle-reference-eqcheck``, ``make idle-eqcheck``
+     - the patched copy's synthesis, the reference built from the
+       derivative's synthesis with the changed registers' cones, its proof
+       against the patched RTL, and the ECO netlist's proof against it
+   * - ``make idle-handoff``, ``make idle-handoff-check``,
+       ``make idle-footprint-check``, ``make idle-arcs``,
+       ``make idle-spare-cells-self-check``, ``make idle-picture``
+     - the ECO layout's views and read-in check, its footprint and
+       AXI4-Lite arcs against the derivative's, the spare cell check on
+       damaged copies (a used spare left off the list among them), and its
+       picture
    * - ``make global-route``
      - the flow up to global routing, to judge a change there
    * - ``make timing-released SPEED_GRADE=1g1``

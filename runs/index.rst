@@ -23,7 +23,10 @@ and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
 pictures ending in ``_compact`` are of run 30 (``make runs-picture
 spare-picture congestion-picture DERIVATIVE=compact``) and
 ``congestion_compact_trial.png`` of run 29, and the derivative's rows of
-``signoff.csv`` were written by ``--record`` on run 30.
+``signoff.csv`` were written by ``--record`` on run 30. Runs 34 to 36
+are of the derivative's idle-status ECO; ``idle_layout_compact.png`` is of
+run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
+``signoff.csv`` were written by ``--record`` on run 36.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +411,23 @@ spare-picture congestion-picture DERIVATIVE=compact``) and
      - 0
      - 15,113.6; 15,126.7 (ECO, sign-off)
      - 18
+   * - 34
+     - idle-status ECO on the derivative's final database, four routing attempts (6316028)
+     - ECO stage, report and GDS: 21 spares used, 0 cells added or moved, 63 nets rewired, no neighbour moved; M6 and M7 changed on 9 and 1 rewired nets (aim M1 to M5 missed)
+     - +29.2 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0
+     - 15,116.6
+     - 19
+   * - 35
+     - idle-status ECO level, run 34's layout (66ae807)
+     - sign-off PASS, 28 passed; own checks pass (spare cell check with the list, scan shift 11,993 flops, four-state, equivalence proof); read-in check passes; rows of ``--record`` lost with the copy
+     - +40.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 15,116.6 (sign-off)
+     - 19
