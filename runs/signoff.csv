@@ -45,29 +45,6 @@ amravati_tex_1g1,setup_slack_ns,0.036826
 amravati_tex_1g1,synth_cells,52166
 amravati_tex_1g1,timed_endpoints,49792
 amravati_tex_1g1,wire_length_um,327130
-amravati_tex_minlod,bench_fill_probes_per_cycle,0.7354
-amravati_tex_minlod,bench_iso_cycles_per_footprint,2
-amravati_tex_minlod,bench_quad_corner_lines_in_flight,16
-amravati_tex_minlod,bench_seam_probes_per_cycle,1
-amravati_tex_minlod,bench_stride2_diagonal_lines_in_flight,8
-amravati_tex_minlod,bench_stride2_x_lines_in_flight,8
-amravati_tex_minlod,bench_stride4_x_lines_in_flight,8
-amravati_tex_minlod,bench_stride4_y_lines_in_flight,8
-amravati_tex_minlod,bench_workload_from_ns,1591.5
-amravati_tex_minlod,bench_workload_to_ns,5415.5
-amravati_tex_minlod,cell_area_um2,9371.7
-amravati_tex_minlod,core_area_um2,16058.8
-amravati_tex_minlod,die_area_um2,25250
-amravati_tex_minlod,excepted_endpoints,24
-amravati_tex_minlod,exceptions,11
-amravati_tex_minlod,hold_slack_ns,0.009983
-amravati_tex_minlod,max_delays_ns,13
-amravati_tex_minlod,period_ns,1
-amravati_tex_minlod,power_mw,63.2492
-amravati_tex_minlod,setup_slack_ns,0.037384
-amravati_tex_minlod,synth_cells,51315
-amravati_tex_minlod,timed_endpoints,49824
-amravati_tex_minlod,wire_length_um,324397
 amravati_tex_1g1_minlod,bench_fill_probes_per_cycle,0.7354
 amravati_tex_1g1_minlod,bench_iso_cycles_per_footprint,2
 amravati_tex_1g1_minlod,bench_quad_corner_lines_in_flight,16
@@ -114,3 +91,49 @@ amravati_tex_compact,setup_slack_ns,0.040447
 amravati_tex_compact,synth_cells,51315
 amravati_tex_compact,timed_endpoints,49824
 amravati_tex_compact,wire_length_um,313986
+amravati_tex_compact_idle,bench_fill_probes_per_cycle,0.7354
+amravati_tex_compact_idle,bench_iso_cycles_per_footprint,2
+amravati_tex_compact_idle,bench_quad_corner_lines_in_flight,16
+amravati_tex_compact_idle,bench_seam_probes_per_cycle,1
+amravati_tex_compact_idle,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_compact_idle,bench_stride2_x_lines_in_flight,8
+amravati_tex_compact_idle,bench_stride4_x_lines_in_flight,8
+amravati_tex_compact_idle,bench_stride4_y_lines_in_flight,8
+amravati_tex_compact_idle,bench_workload_from_ns,1591.5
+amravati_tex_compact_idle,bench_workload_to_ns,5415.5
+amravati_tex_compact_idle,cell_area_um2,9498.7
+amravati_tex_compact_idle,core_area_um2,14280
+amravati_tex_compact_idle,die_area_um2,22997.6
+amravati_tex_compact_idle,excepted_endpoints,24
+amravati_tex_compact_idle,exceptions,11
+amravati_tex_compact_idle,hold_slack_ns,0.010586
+amravati_tex_compact_idle,max_delays_ns,13
+amravati_tex_compact_idle,period_ns,1
+amravati_tex_compact_idle,power_mw,63.5438
+amravati_tex_compact_idle,setup_slack_ns,0.040437
+amravati_tex_compact_idle,synth_cells,51392
+amravati_tex_compact_idle,timed_endpoints,49828
+amravati_tex_compact_idle,wire_length_um,314428
+amravati_tex_minlod,bench_fill_probes_per_cycle,0.7354
+amravati_tex_minlod,bench_iso_cycles_per_footprint,2
+amravati_tex_minlod,bench_quad_corner_lines_in_flight,16
+amravati_tex_minlod,bench_seam_probes_per_cycle,1
+amravati_tex_minlod,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_minlod,bench_stride2_x_lines_in_flight,8
+amravati_tex_minlod,bench_stride4_x_lines_in_flight,8
+amravati_tex_minlod,bench_stride4_y_lines_in_flight,8
+amravati_tex_minlod,bench_workload_from_ns,1591.5
+amravati_tex_minlod,bench_workload_to_ns,5415.5
+amravati_tex_minlod,cell_area_um2,9371.7
+amravati_tex_minlod,core_area_um2,16058.8
+amravati_tex_minlod,die_area_um2,25250
+amravati_tex_minlod,excepted_endpoints,24
+amravati_tex_minlod,exceptions,11
+amravati_tex_minlod,hold_slack_ns,0.009983
+amravati_tex_minlod,max_delays_ns,13
+amravati_tex_minlod,period_ns,1
+amravati_tex_minlod,power_mw,63.2492
+amravati_tex_minlod,setup_slack_ns,0.037384
+amravati_tex_minlod,synth_cells,51315
+amravati_tex_minlod,timed_endpoints,49824
+amravati_tex_minlod,wire_length_um,324397
