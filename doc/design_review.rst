@@ -473,9 +473,9 @@ through the change in ordinary operation, at resets and mode changes, and
 against the budgets. The locked ``[frozen]`` table and the goal of 0 added
 cells, the spare kinds within reach, the synchronous ``clk_core`` to
 ``clk_cfg`` read path and one new sink on an ungated leaf held. The plan
-was fixed as below, and the limits needed no change. Runs 35 and 38 are
-the ECO level's sign-off and release runs (runs, Runs 34 and 35, Release
-1.4).
+was fixed as below, and the limits needed no change. Runs 35 and 36 are
+the ECO level's sign-off runs and run 39 its release run (runs, Runs 34 to
+36, and Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +497,7 @@ the ECO level's sign-off and release runs (runs, Runs 34 and 35, Release
        and bit 1 at the read mux is ``status_idle_q`` and not bit 0's
        source.
      - bench case ``idle``: ``STATUS`` read at each ``clk_cfg`` offset
-       around a state write and an invalidate, passing in runs 35 and 38;
+       around a state write and an invalidate, passing in runs 35, 36 and 39;
        it fails on a copy without the ``request_q`` term and the read mask
        (verification notes, Idle-status ECO)
    * - I2
@@ -520,7 +520,7 @@ the ECO level's sign-off and release runs (runs, Runs 34 and 35, Release
      - medium
      - The ECO's results and views go under build/compact_idle, and the
        start is read from build/compact.
-     - the derivative's final DEF MD5 in release 1.4 (run 38),
+     - the derivative's final DEF MD5 in release 1.4 (run 39),
        c746f8a023ea8860ed8a76351ee6fd15
    * - I4
      - The plan gave the new flop no reset and argued from asynchronous

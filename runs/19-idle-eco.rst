@@ -1,5 +1,5 @@
-Runs 34 and 35: the idle-status ECO on the compact derivative
-=============================================================
+Runs 34 to 36: the idle-status ECO on the compact derivative
+============================================================
 
 ``amravati_tex_compact_idle`` adds ``STATUS.IDLE`` (specification, Idle
 status) to the compact derivative as a metal-only change on its routed
@@ -180,8 +180,26 @@ the ECO layout, with the list of used spares:
 
 The rows that ``--record`` wrote went into the patched copy's
 runs/signoff.csv, and the checks that followed made the copy again,
-because its stamp follows doc/, which had changed meanwhile. The release
-run therefore records the level's rows (runs/20-release-1.4.rst).
+because its stamp follows doc/, which had changed meanwhile, so the rows
+were lost. The command refuses ``--record`` together with ``--release``
+("CI and releases compare figures with the record; write it in a run of
+your own"), so the record needed a run of its own.
+
+Run 36: record run on a clean checkout (3ce5fca)
+------------------------------------------------
+
+A clean clone of 3ce5fca built the derivative and the ECO from RTL (``make
+DERIVATIVE=compact signoff``, whose sign-off steps stopped at that refusal)
+and gave the same final DEFs as the working checkout: the derivative's
+c746f8a023ea8860ed8a76351ee6fd15 and the ECO's
+0c16a62c790a09fdb6aab23327f244f8. ``make DERIVATIVE=compact idle-signoff
+SIGNOFF_ARGS=--record`` then gave ``SIGNOFF PASS amravati_tex_compact_idle:
+28 passed`` with the figures of run 35, and every own check passed again
+(hold margin, clock tree, SLVT, utilization, walker loop, scan shift
+11,993 flops, floorplan check, spare cell check, four-state check on both
+netlists, ``Verdict: EQUIVALENT``). Its runs/signoff.csv, with the 23
+rows of ``amravati_tex_compact_idle`` and the other levels' rows unchanged,
+is committed as written.
 
 Before and after
 ----------------
@@ -193,7 +211,7 @@ Before and after
      - derivative (run 30)
      - idle ECO (run 35)
    * - setup, SS / FF
-     - +40.4 / +230.8 ps
+     - +40.4 / +230.5 ps
      - +40.4 / +230.8 ps
    * - hold, FF / SS
      - +10.3 / +26.3 ps

@@ -26,7 +26,8 @@ spare-picture congestion-picture DERIVATIVE=compact``) and
 ``signoff.csv`` were written by ``--record`` on run 30. Runs 34 to 36
 are of the derivative's idle-status ECO; ``idle_layout_compact.png`` is of
 run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
-``signoff.csv`` were written by ``--record`` on run 36.
+``signoff.csv`` were written by ``--record`` on run 36. Runs 37 to 39 are
+release 1.4's, on a new machine.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +432,43 @@ run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
      - 0
      - 15,116.6 (sign-off)
      - 19
+   * - 36
+     - idle-status ECO, clean checkout of 3ce5fca, ``--record``
+     - derivative and ECO rebuilt from RTL with the same final DEFs; sign-off PASS, 28 passed; own checks pass; record rows written
+     - +40.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 15,116.6 (sign-off)
+     - 19
+   * - 37
+     - release run of 1.0 GHz and its ECO, layouts from a clean clone of 4593388, sign-off on 6316028
+     - ``--release``: released level PASS; ECO level FAIL at equiv only (tool: row); own checks and read-in checks pass; both layouts as in release 1.2
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 14,977.3; 14,989.6 (ECO, sign-off)
+     - 20
+   * - 38
+     - release run of the 1.1 GHz grade and its ECO, layouts from a clean clone of 4593388, sign-off on 6316028
+     - ``--release``: released level PASS; ECO level FAIL at equiv only (tool: row); own checks pass; read-in checks fail at ``fill_req_ready`` only; both layouts as in release 1.2
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 15,113.6; 15,126.7 (ECO, sign-off)
+     - 20
+   * - 39
+     - release run of the derivative and its idle-status ECO, layouts from a clean clone of 3ce5fca, sign-off on c6501e7
+     - ``--release``: both PASS; own checks, read-in checks, footprint and arcs of the ECO pass; both layouts as in runs 30 and 34
+     - +40.4
+     - 0
+     - +10.3, +10.6 (ECO)
+     - 0
+     - 0
+     - 15,116.6; 15,116.6 (ECO, sign-off)
+     - 20
