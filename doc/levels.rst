@@ -395,6 +395,37 @@ Known weaknesses of the ECO level:
 - Its models carry the derivative's listed ports (``axi_araddr`` setup,
   ``fill_data_valid`` hold at SS, the resets), with the same causes.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit a146325. It holds the five layouts of release
+1.3, byte for byte, and the idle-status ECO. Clean checkouts on a new
+machine built every level from RTL (runs 37 to 39). The layouts of the
+1.0 GHz and 1.1 GHz levels were built on 4593388 and signed off after a
+pull to 6316028; the derivative and its ECO were built on 3ce5fca and
+signed off after a pull to c6501e7, which adds the ECO's record rows. The
+commits between them change no layout input of the levels run, and the
+ones after c6501e7 change documents only.
+
+- Idle-status ECO: ``SIGNOFF PASS`` with the release bars (29 passed,
+  nothing open), every own check passed on the ECO layout with the list of
+  used spares, final DEF 0c16a62c790a09fdb6aab23327f244f8 (runs 34 to
+  36's). Its hand-off views were built, the read-in check passed with the
+  derivative's listed ports, the footprint equals the derivative's, and
+  the AXI4-Lite arcs differ as the integration notes list.
+- Compact derivative and released levels: ``SIGNOFF PASS`` with the
+  release bars, every own check passed, final DEFs as released.
+- Minimum-level ECO levels: 28 groups passed and every own check, final
+  DEFs as in release 1.2; they fail only the command's equivalence check,
+  the ``tool:`` row, which the retry left as it was.
+
+Closed by this release: the idle status bit on the derivative, made with
+its spare cells and signed off. Open: the minimum-level ECO levels'
+equivalence item (``tool:``, the project's proof standing in), the
+1.1 GHz grade's ``fill_req_ready`` model at the grade and its ECO level,
+both in signoff/pending, and the idle ECO's routing aim of M1 to M5 alone.
+The figures through the banks remain estimates.
+
 
 Test streams
 ------------
