@@ -132,7 +132,7 @@ signoff: layout eco-source
 	$(MAKE) --no-print-directory idle-signoff SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 else
-signoff: layout eco-layout
+signoff: layout eco-layout eco-reference
 	status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
 	python3 scripts/check_hold_margin.py build/signoff/$(LEVEL)/report.json || status=1; \

@@ -73,6 +73,26 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_RTL_SUM) constraints/func.sdc tools/synth.tcl
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
+# EQUIVALENCE REFERENCE
+# The patched copy's synthesis builds most units again with other gates, so
+# the sign-off's equivalence check left the face multipliers undecided
+# against it. The reference keeps the released synthesis's gates and takes
+# from the patched synthesis only the cones of the registers whose next
+# state changed (scripts/eco_reference.py); eco-reference-eqcheck proves it
+# equal to the patched RTL.
+ECO_REFERENCE_DIR := $(ECO_BUILD)/reference
+ECO_REFERENCE := $(ECO_REFERENCE_DIR)/amravati_tex.v
+
+.PHONY: eco-reference
+eco-reference: $(ECO_REFERENCE)
+
+$(ECO_REFERENCE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_reference.py scripts/eco_netlist_change.py
+	mkdir -p $(ECO_REFERENCE_DIR)
+	python3 scripts/eco_reference.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(EQUIV_LIBS)) -o $@.new > $(ECO_REFERENCE_DIR)/reference.txt
+	mv $@.new $@
+	cat $(ECO_REFERENCE_DIR)/reference.txt
+
 # NETLIST CHANGE
 # From the released layout's netlist to the patched copy's.
 eco-change: $(ECO_CHANGE)
@@ -125,19 +145,21 @@ eco-except: $(ECO_FINAL_DEF)
 
 # CHECKS OF THE ECO LAYOUT
 # The layout checks of the release, the four-state reset check on the
-# patched copy's synthesized netlist and on the ECO layout's netlist, and
-# the equivalence proof, all on the ECO layout.
+# patched copy's synthesized netlist and on the ECO layout's netlist, the
+# equivalence proof on the ECO layout, and the proof of the sign-off's
+# reference.
 ECO_CHECK_FILES = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
   FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_DIR=$(ECO_BUILD)/checks \
   SCAN_SHIFT_OPTIONS=--added-flops=$$(grep -c '^eco_register' $(ECO_CHANGE))
 
 .PHONY: eco-checks
-eco-checks: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST)
+eco-checks: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_REFERENCE)
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks $(ECO_CHECK_FILES) || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist xcheck-routed XCHECK_DIR=$(ECO_BUILD)/xcheck \
 	  XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) XCHECK_ROUTED_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory eco-eqcheck || status=1; \
+	$(MAKE) --no-print-directory eco-reference-eqcheck || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT

@@ -3,7 +3,9 @@ design = "design_1g1_minlod.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/1g1/eco/synth/amravati_tex.v"
+# The released synthesis with the changed registers' cones of the patched
+# copy's synthesis (make eco-reference), proved equal to the patched RTL.
+synth = "build/1g1/eco/reference/amravati_tex.v"
 def = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1_minlod/6_final.def"
 gds = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1_minlod/6_final.gds"
 

@@ -3,7 +3,9 @@ design = "design_minlod.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/eco/synth/amravati_tex.v"
+# The released synthesis with the changed registers' cones of the patched
+# copy's synthesis (make eco-reference), proved equal to the patched RTL.
+synth = "build/eco/reference/amravati_tex.v"
 def = "build/flow/orfs/results/asap7/amravati_tex/minlod/6_final.def"
 gds = "build/flow/orfs/results/asap7/amravati_tex/minlod/6_final.gds"
 
