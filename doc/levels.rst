@@ -234,12 +234,14 @@ Placed cell area is 9,371.7 um2 at 1.0 GHz (release 57,793 cells,
 
 Known weaknesses of the ECO levels:
 
-- They are not signed off by the command: its equivalence check leaves the
-  67 registers of the face multipliers in setup undecided, because the ECO
-  layout keeps the released synthesis's multipliers and the patched copy's
-  synthesis built them with other gates. The item stands in
-  signoff/pending as a fault of the command. The project's own proof
-  (``make eco-eqcheck``) proves the ECO netlist equal to that synthesis.
+- Through release 1.4 they were not signed off by the command: its
+  equivalence check left the 67 registers of the face multipliers in setup
+  undecided, because the ECO layout keeps the released synthesis's
+  multipliers and the patched copy's synthesis, then the reference, built
+  them with other gates. The item stood in signoff/pending as a fault of
+  the command until the reference kept the released gates (After release
+  1.4 below). The project's own proof (``make eco-eqcheck``) proves the ECO
+  netlist equal to the patched synthesis as well.
 - The 1.1 GHz ECO level's read-in check fails at ``fill_req_ready``, as
   on the grade.
 - In the ECO layouts the AXI4-Lite ready, valid and response outputs leave
@@ -425,6 +427,20 @@ equivalence item (``tool:``, the project's proof standing in), the
 1.1 GHz grade's ``fill_req_ready`` model at the grade and its ECO level,
 both in signoff/pending, and the idle ECO's routing aim of M1 to M5 alone.
 The figures through the banks remain estimates.
+
+After release 1.4
+~~~~~~~~~~~~~~~~~
+
+The minimum-level ECO levels' equivalence item is closed on main (runs 40
+and 41 on 59d282e). Their sign-off reference is now built as the idle
+ECO's is: the released synthesis with the changed registers' cones of the
+patched copy's synthesis (``make eco-reference``), proved equal to the
+patched RTL by ``make eco-reference-eqcheck``. Against it the command
+decides every register, and both levels give ``SIGNOFF PASS`` with the
+release bars, on the same layouts. The ``tool:`` rows left
+signoff/pending: the command served the design once the reference kept
+the gates that the layout keeps. What stays open is the 1.1 GHz grade's
+``fill_req_ready`` model.
 
 
 Test streams

@@ -27,7 +27,9 @@ spare-picture congestion-picture DERIVATIVE=compact``) and
 are of the derivative's idle-status ECO; ``idle_layout_compact.png`` is of
 run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
 ``signoff.csv`` were written by ``--record`` on run 36. Runs 37 to 39 are
-release 1.4's, on a new machine.
+release 1.4's, on a new machine, and runs 40 and 41 sign off the
+minimum-level ECO levels against a reference that keeps the released
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +474,23 @@ release 1.4's, on a new machine.
      - 0
      - 15,116.6; 15,116.6 (ECO, sign-off)
      - 20
+   * - 40
+     - 1.0 GHz levels, ECO reference keeping the released gates (59d282e), run 37's layouts
+     - ``--release``: both levels PASS, the ECO's equiv decided; own checks and both proofs pass
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 14,977.3; 14,989.6 (ECO, sign-off)
+     - 21
+   * - 41
+     - 1.1 GHz levels, the same reference (59d282e), run 38's layouts
+     - ``--release``: both levels PASS; own checks and both proofs pass
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 15,113.6; 15,126.7 (ECO, sign-off)
+     - 21
