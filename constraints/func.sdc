@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The texel banks have a typical view only, so their delays carry twice the cells' derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # TEST PINS
 # Synthesis and layout run with SCAN_PINS_FREE set, so that the shift paths

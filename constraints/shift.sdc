@@ -11,8 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The texel banks have a typical view only, so their delays carry twice the cells' derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # TEST PINS
 # Shift mode: every flop takes its scan input, clock gates are open and the

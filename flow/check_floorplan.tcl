@@ -3,8 +3,8 @@
 # targets of the specification. Each failing rule prints FAIL; the script
 # exits 1 if any did.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 read_def $::env(PLACED_DEF)
@@ -155,17 +155,32 @@ if {$aspect < 1.4 || $aspect > 1.6} {
 # MACROS
 set before $failures
 # Eight banks in four mirrored pairs sharing a pin channel: pair k has bank
-# {k[1],0,k[0]} on the left (MY) and {k[1],1,k[0]} on the right (R0).
+# {k[1],0,k[0]} on the left (MY) and {k[1],1,k[0]} on the right (R0), or
+# R180 and MX where the flow turns the pairs. A level that sets its least
+# channel (BANK_CHANNEL) keeps at least that width and one row, and a strip
+# of rows (BANK_STRIP) may stand between the row and the north edge.
+set orientations {MY R0}
+if {[dict exists $settings BANK_ORIENTATION] && [dict get $settings BANK_ORIENTATION] eq "turned"} {
+  set orientations {R180 MX}
+}
+set least_channel 10.0
+if {[dict exists $settings BANK_CHANNEL]} {
+  set least_channel [dict get $settings BANK_CHANNEL]
+}
+set strip 0.0
+if {[dict exists $settings BANK_STRIP]} {
+  set strip [dict get $settings BANK_STRIP]
+}
 set bank_box {}
 foreach inst $banks {
   set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "fakeram_256x64" || ![regexp {g_bank\\?\[([0-7])\\?\]} $name -> bank]} {
+  if {[[$inst getMaster] getName] ne $::env(BANK_MASTER) || ![regexp {g_bank\\?\[([0-7])\\?\]} $name -> bank]} {
     fail macros "unexpected macro $name"
     continue
   }
   set box [$inst getBBox]
   dict set bank_box $bank [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  set orient [expr {($bank >> 1) & 1 ? "R0" : "MY"}]
+  set orient [lindex $orientations [expr {($bank >> 1) & 1}]]
   if {[$inst getOrient] ne $orient} {
     fail macros "bank $bank is [$inst getOrient], expected $orient"
   }
@@ -191,8 +206,9 @@ if {[dict size $bank_box] != 8} {
     lassign [dict get $bank_box $left_bank] left_x0 left_y0 left_x1 left_y1
     lassign [dict get $bank_box $right_bank] right_x0 right_y0 right_x1 right_y1
     set channel [expr {$right_x0 - $left_x1}]
-    if {$channel < 10.0 || abs($left_y0 - $right_y0) > 0.001} {
-      fail macros [format "pair %d: banks %d and %d do not share a channel of 10 um (%.2f um)" $pair $left_bank $right_bank $channel]
+    if {$channel < $least_channel - 0.001 || abs($left_y0 - $right_y0) > 0.001} {
+      fail macros [format "pair %d: banks %d and %d do not share a channel of %g um (%.2f um)" \
+        $pair $left_bank $right_bank $least_channel $channel]
     }
     set row_bottom [expr {min($row_bottom, $left_y0)}]
   }
@@ -206,8 +222,14 @@ if {[dict size $bank_box] != 8} {
     }
   }
   set top [tcl::mathfunc::max {*}[lmap {bank box} $bank_box {lindex $box 3}]]
-  if {$core_top - $top > 0.05} {
+  if {$core_top - $strip - $top > 0.05} {
     fail macros [format "bank row is %.3f um below the north core edge" [expr {$core_top - $top}]]
+  }
+  if {[dict exists $settings BANK_CHANNEL]} {
+    set bottoms [lsort -unique [lmap {bank box} $bank_box {format %.3f [lindex $box 1]}]]
+    if {[llength $bottoms] != 1} {
+      fail macros "the banks stand in [llength $bottoms] rows, expected one"
+    }
   }
   if {$failures == $before} {
     pass macros [format "8 banks in mirrored pairs, row from %.2f um to the north edge" $row_bottom]

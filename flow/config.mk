@@ -9,8 +9,13 @@ export PLATFORM = asap7
 export SDC_FILE = $(DESIGN_DIR)/../constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The texel bank's master; the 32 KB derivative has 256 x 128 banks.
+export BANK_MASTER = fakeram_256x64
+ifeq ($(FLOW_VARIANT),32kb)
+export BANK_MASTER = fakeram_256x128
+endif
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib
 
 # CORNERS
 export CORNERS = slow fast
@@ -39,14 +44,50 @@ export CORE_AREA = 1.08 1.08 184.086 123.12
 export SPARE_CELLS = 1
 endif
 
+# 32 KB DERIVATIVE OUTLINE
+# The patched copy's synthesis gave 59,451 cells and 20,352.9 um2 of cells
+# and banks (9,117.1 um2 of cells, and 11,235.8 um2 in eight banks of 16.72
+# x 84 um), so the core is 20,352.9 / 0.54 = 37,691 um2 at 1.5:1: 237.762 x
+# 158.49 um (4403 sites, 587 rows). The die adds the released pin margin:
+# 239.922 x 160.65 um (38,543 um2). One bank row needs 188.24 um of the
+# core's width (below), so the core needs no widening for it.
+ifeq ($(FLOW_VARIANT),32kb)
+export DIE_AREA = 0 0 239.922 160.65
+export CORE_AREA = 1.08 1.08 238.842 159.57
+endif
+
 # MACROS AND PINS
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scripts/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# 32 KB DERIVATIVE BANK ROW
+# A pair's channel takes 2 x 267 signal pins on M4 along 84 um, and their
+# wires leave it southwards on the vertical layers. M3, M5 and M7 give 27.8,
+# 20.8 and 15.6 tracks a um; less the core grid's M5 and M7 straps and the
+# router's reserve of 25%, 46 a um, so the channel alone carries all 534 at
+# 11.6 um. M5 and M7 over a pair (about 23 tracks a um after the bank
+# grid's straps and the reserve, 770 in all) are left to the fill data that
+# crosses the row from the north pins. The least channel is 12 um, and one
+# row then needs 4 x (2 x 16.72 + 12) + 3 x 2.16 = 188.24 um. The row spans
+# the core's width, as released, so the channels are 24.38 um wide; their
+# 20.38 um row pieces are dropped (ROW_MIN_WIDTH below), which keeps the
+# channels for wiring and every cell under the row. A strip of rows beside
+# a narrower row drew the banks' logic into it and its wires across the
+# outer bank on M6, the only free horizontal layer over a bank.
+ifeq ($(FLOW_VARIANT),32kb)
+export BANK_CHANNEL = 12.0
+export BANK_ORIENTATION = turned
+export BANK_BAND = 10 50
+endif
+
 # TAPS AND POWER GRID
 export TAPCELL_TCL = $(DESIGN_DIR)/scripts/tapcell.tcl
+export ROW_MIN_WIDTH = 14
+ifeq ($(FLOW_VARIANT),32kb)
+export ROW_MIN_WIDTH = 21
+endif
 export PDN_TCL = $(DESIGN_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/scripts/pdn_check.tcl
 
@@ -56,6 +97,15 @@ export PLACE_DENSITY = 0.65
 # placement (56% in the released block).
 ifeq ($(FLOW_VARIANT),compact)
 export PLACE_DENSITY = 0.70
+endif
+# The 32 KB derivative's rows under the bank row (17,240 um2) take about 62%.
+ifeq ($(FLOW_VARIANT),32kb)
+export PLACE_DENSITY = 0.70
+endif
+# The 32 KB derivative's spare cells: 48 grid groups and four pools, about
+# 1,060 cells, near 1.5% of some 66,000 placed cells.
+ifeq ($(FLOW_VARIANT),32kb)
+export SPARE_CELLS = 1
 endif
 # The scan chains are stitched in this hook, ahead of the placed DEF and
 # netlist that the floorplan check and the equivalence proof read.
@@ -109,6 +159,6 @@ export HOLD_ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINISHING
 # The banks have no layout of their own in the platform.
-export GDS_ALLOW_EMPTY = fakeram_256x64
+export GDS_ALLOW_EMPTY = $(BANK_MASTER)
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/scripts/final_report_post.tcl

@@ -9,7 +9,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/amravati_tex/$(FLOW_VARIANT)
 FLOW_SETTINGS := flow/config.mk flow/flow.mk constraints/func.sdc $(addprefix flow/scripts/, \
   scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 PLACE_SETTINGS := flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
-ifeq ($(DERIVATIVE),compact)
+ifneq ($(DERIVATIVE),)
 PLACE_SETTINGS += flow/scripts/spare_cells.tcl
 endif
 FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
@@ -56,11 +56,15 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 # FLOORPLAN AND SCAN CHECK
 # Each level's utilization window, from its specification: the starting
 # utilization as target and tolerance, and the range at global placement,
-# which adds taps, port and scan buffers and, on the derivative, the spare
-# cells.
+# which adds taps, port and scan buffers and, on the derivatives, the spare
+# cells. On the 32 KB derivative the cells grow by about 18% to global
+# placement and the banks not at all, so a start at 56% reaches about 61%.
 ifeq ($(DERIVATIVE),compact)
 START_UTILIZATION := 60 2
 PLACED_UTILIZATION := 60 67
+else ifeq ($(DERIVATIVE),32kb)
+START_UTILIZATION := 54 2
+PLACED_UTILIZATION := 54 61
 else
 START_UTILIZATION := 54 2
 PLACED_UTILIZATION := 54 60
@@ -72,11 +76,15 @@ check-floorplan: $(PLACED_DEF)
 	  openroad -exit -no_init flow/check_floorplan.tcl
 
 # EARLY SIGN-OFF
-# The compact derivative's configuration is read from the patched copy's
-# root, whose build folder is this one.
+# A derivative's configuration is read from its patched copy's root, whose
+# build folder is this one.
 ifeq ($(DERIVATIVE),compact)
 early: $(PLACED_DEF) eco-source
 	cd build/eco/minlod/source && signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) \
+	  --out $(GRADE_BUILD)/signoff/early
+else ifeq ($(DERIVATIVE),32kb)
+early: $(PLACED_DEF) cache32-source
+	cd $(CACHE32_SOURCE) && signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) \
 	  --out $(GRADE_BUILD)/signoff/early
 else
 early: $(PLACED_DEF)

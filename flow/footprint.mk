@@ -9,7 +9,7 @@ FOOTPRINT_REFERENCE_DEF := build/flow/orfs/results/asap7/amravati_tex/base/6_fin
 FOOTPRINT_REFERENCE_LEF := build/handoff/amravati_tex.lef
 FOOTPRINT_DEF := build/1g1/flow/orfs/results/asap7/amravati_tex/1g1/6_final.def
 FOOTPRINT_LEF := build/1g1/handoff/amravati_tex.lef
-FOOTPRINT_MACRO := fakeram_256x64
+FOOTPRINT_MACRO := $(BANK_MASTER)
 FOOTPRINT_CHECK = python3 scripts/check_footprint.py --reference-def $(FOOTPRINT_REFERENCE_DEF) \
   --reference-lef $(FOOTPRINT_REFERENCE_LEF) --macro $(FOOTPRINT_MACRO)
 

@@ -22,9 +22,9 @@ handoff_libs = $(foreach vt,$(HANDOFF_VTS),$(addprefix $(HANDOFF_KIT)/lib/NLDM/a
   SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 HANDOFF_LIBS_ss := $(call handoff_libs,SS)
 HANDOFF_LIBS_ff := $(call handoff_libs,FF)
-HANDOFF_MACRO_LIB := $(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib
+HANDOFF_MACRO_LIB := $(HANDOFF_KIT)/lib/NLDM/$(BANK_MASTER).lib
 HANDOFF_LEFS := $(addprefix $(HANDOFF_KIT)/lef/,asap7_tech_1x_201209.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(BANK_MASTER).lef)
 
 # CLOCK GATE VIEW
 # The kit's clock gate (ICGx4) gives its clock a falling arc under the
@@ -152,6 +152,7 @@ HANDOFF_FLAT = sta -threads $(HANDOFF_THREADS) -no_splash -exit scripts/check_ha
 HANDOFF_LIST_TITLE_1g0 := Ports outside the models' tolerance
 HANDOFF_LIST_TITLE_1g1 := Ports outside the models' tolerance, 1.1 GHz grade
 HANDOFF_LIST_TITLE_compact := Ports outside the models' tolerance, compact derivative
+HANDOFF_LIST_TITLE_32kb := Ports outside the models' tolerance, 32 KB derivative
 HANDOFF_COMPARE = python3 scripts/check_handoff_compare.py --list-title "$(HANDOFF_LIST_TITLE_$(LEVEL_KEY))"
 
 # $(call handoff_check,CORNER,LEF,LIB,FAST FIGURES,FOLDER)

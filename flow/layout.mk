@@ -146,6 +146,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) openroad -exi
 PICTURE_SUFFIX_1g0 :=
 PICTURE_SUFFIX_1g1 := _1g1
 PICTURE_SUFFIX_compact := _compact
+PICTURE_SUFFIX_32kb := _32kb
 PICTURE_SUFFIX := $(PICTURE_SUFFIX_$(LEVEL_KEY))
 
 runs-picture: $(PICTURE_DEF)
@@ -161,6 +162,17 @@ congestion-picture: $(GLOBAL_ROUTED_DB)
 	  $(ROUTER_EXE) -threads $(THREADS) -exit -no_init flow/scripts/write_def.tcl
 	PICTURE=runs/congestion$(PICTURE_SUFFIX).png PICTURE_RESOLUTION=0.33 PICTURE_DEF=$(FLOW_RESULTS)/5_1_grt.def \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/scripts/picture_congestion.tcl
+
+# TEXEL BANK REPORT
+# Slew and arrival at the banks' clock pins and the worst paths through the
+# banks, on a saved stage's database, at the slow corner.
+BANK_REPORT_STAGE := 4_cts
+
+.PHONY: bank-report
+bank-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_banks.tcl RUN_LOG_NAME_STEM=$(BANK_REPORT_STAGE)_banks \
+	  BANK_REPORT_STAGE=$(BANK_REPORT_STAGE) > /dev/null
+	cat $(FLOW_WORK)/reports/asap7/amravati_tex/$(FLOW_VARIANT)/$(BANK_REPORT_STAGE)_banks.rpt
 
 # The compact derivative's spare cells, marked by kind and group.
 .PHONY: spare-picture

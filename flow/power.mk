@@ -14,6 +14,7 @@ POWER_VCD := $(POWER_DIR)/activity/workload.vcd
 BANK_MW_1g0 := 4.0
 BANK_MW_1g1 := 4.4
 BANK_MW_compact := 4.0
+BANK_MW_32kb := 8.0
 BANK_MW := $(BANK_MW_$(LEVEL_KEY))
 INSTANCES := 96
 

@@ -6,8 +6,8 @@
 set limits {clk_core {350 80} clk_cfg {420 80}}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 define_corners slow fast
@@ -15,7 +15,7 @@ foreach {corner kind} {slow SS fast FF} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${kind}_nldm_*.lib*]] {
     read_liberty -corner $corner $lib
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
 }
 read_def $::env(LAYOUT_DEF)
 # Parasitics come from the SPEF file given, else they are extracted here; a

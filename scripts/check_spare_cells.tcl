@@ -50,8 +50,8 @@ set pools [lmap {area patterns} $spare_pool_areas {string cat pool_ $area}]
 
 # LAYOUT
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 if {[catch {read_def $::env(LAYOUT_DEF)} message] || [ord::get_db_block] eq "NULL"} {

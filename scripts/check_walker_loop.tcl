@@ -3,15 +3,15 @@
 # corner with the derates of the functional constraints and extracted wires.
 # It must meet with no exception; a missing register or path fails.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 define_corners slow
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*]] {
   read_liberty -corner slow $lib
 }
-read_liberty -corner slow $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty -corner slow $platform/lib/NLDM/$::env(BANK_MASTER).lib
 read_def $::env(LAYOUT_DEF)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)

@@ -11,7 +11,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
-BANK_MODEL = os.path.join(ROOT, "tests", "unit", "cache", "fakeram_256x64_model.v")
+BANK_MASTER = os.environ.get("BANK_MASTER", "fakeram_256x64")
+BANK_MODEL = os.path.join(ROOT, "tests", "unit", "cache", f"{BANK_MASTER}_model.v")
 BENCH = os.path.join(ROOT, "tb", "amravati_tex_tb.sv")
 
 # SEQUENTIAL MODELS
@@ -68,7 +69,7 @@ def cell_models(masters, platform):
                 copy = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", source.read())
             defined.update(re.findall(r"^module\s+(\w+)", copy, re.M))
             text.append(copy)
-    missing = sorted(master for master in masters if master not in defined and master != "fakeram_256x64")
+    missing = sorted(master for master in masters if master not in defined and master != BANK_MASTER)
     if missing:
         fail(f"no model for {', '.join(missing)}")
 

@@ -14,8 +14,8 @@ proc fail {message} {
 }
 
 # LIBRARIES
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 set libraries [lsort [glob -nocomplain \
@@ -33,7 +33,7 @@ foreach lib $libraries {
 # leaves that arc out, so that the read data pins start the propagation with
 # their simulated activity. Their slew is then taken as zero, where the
 # view gives about 10 ps at these loads.
-set source [open $platform/lib/NLDM/fakeram_256x64.lib]
+set source [open $platform/lib/NLDM/$::env(BANK_MASTER).lib]
 set bank_view [read $source]
 close $source
 set arc [string first "timing()" $bank_view [string first "bus(rd_out)" $bank_view]]
@@ -50,10 +50,10 @@ set bank_view [string replace $bank_view $arc $end]
 if {[string first "rising_edge" $bank_view] >= 0} {
   fail "the bank's Liberty view has a second clock-to-output arc"
 }
-set copy [open $work/fakeram_256x64_$corner.lib w]
+set copy [open $work/$::env(BANK_MASTER)_$corner.lib w]
 puts -nonewline $copy $bank_view
 close $copy
-read_liberty $work/fakeram_256x64_$corner.lib
+read_liberty $work/$::env(BANK_MASTER)_$corner.lib
 
 # LAYOUT AND CONSTRAINTS
 read_def $::env(LAYOUT_DEF)
@@ -63,7 +63,7 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
 # BANKS
-set banks [get_cells -filter "ref_name == fakeram_256x64"]
+set banks [get_cells -filter "ref_name == $::env(BANK_MASTER)"]
 if {[llength $banks] != 8} {
   fail "found [llength $banks] banks, not 8"
 }

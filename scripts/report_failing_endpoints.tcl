@@ -4,8 +4,8 @@
 # cells on those paths. The layout comes as a DEF with its SPEF, and the
 # constraints' grade comes from SPEED_GRADE.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_SL_1x_220121a.lef $::env(BANK_MASTER).lef] {
   read_lef $platform/lef/$lef
 }
 set corner $::env(CORNER)
@@ -13,7 +13,7 @@ define_corners $corner
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
   read_liberty -corner $corner $lib
 }
-read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
 read_def $::env(LAYOUT_DEF)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1

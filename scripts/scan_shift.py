@@ -9,6 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+BANK_MASTER = os.environ.get("BANK_MASTER", "fakeram_256x64")
 
 # SEQUENTIAL MODELS
 # The kit's flop models update in the same time step as their clock, so a
@@ -136,7 +137,7 @@ def simulate(command, platform, build, netlist, scan_flops, masters, name, added
     with open(files, "w") as handle:
         handle.write(f"+scan_flops={scan_flops}\n+added_flops={added_flops}\n")
         for path in [os.path.join(ROOT, "tests", "scan", "tb_scan_shift.sv"), sequential, gates,
-                     os.path.join(platform, "verilog", "fakeram_256x64.v"), os.path.abspath(netlist)]:
+                     os.path.join(platform, "verilog", BANK_MASTER + ".v"), os.path.abspath(netlist)]:
             handle.write(path + "\n")
 
     log = os.path.join(build, f"{name}.log")

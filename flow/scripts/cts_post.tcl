@@ -39,6 +39,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set register_leaves $leaves
 
+# With a strip of rows above the bank row (BANK_STRIP), the buffer stands
+# in the strip over the clock pin, which lies at the top of the bank's edge.
+set above [expr {[info exists ::env(BANK_STRIP)] && $::env(BANK_STRIP) > 0}]
+
 set index 0
 foreach bank $::bank_clock_pins {
   lassign $bank inst_name pin_name clock_name
@@ -66,6 +70,12 @@ foreach bank $::bank_clock_pins {
     set source [[$parent findITerm A] getNet]
   }
 
+  if {$above} {
+    set clock_buffer_y [expr {[[$inst getBBox] yMax] + 3 * $dbu}]
+  } else {
+    set clock_buffer_y [expr {[[$inst getBBox] yMin] - 3 * $dbu}]
+  }
+
   set buffer [odb::dbInst_create $block $bank_buffer bank_clock_buffer_$index]
   set net [odb::dbNet_create $block bank_clock_$index]
   $net setSigType CLOCK
@@ -73,7 +83,7 @@ foreach bank $::bank_clock_pins {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x [expr {[[$inst getBBox] yMin] - 3 * $dbu}]
+  $buffer setLocation $x $clock_buffer_y
   $buffer setPlacementStatus PLACED
   dict set leaves [$net getName] $net
   utl::info FLW 72 "[$inst getName]/$pin_name on [$source getName], beside [$best getName]"

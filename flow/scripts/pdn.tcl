@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # over a bank, M6 every 10.8 um) the banks were the worst points of the
 # drop, at 2.98% of the supply. Over the banks, M5 and M6 straps stand at a
 # 3.6 um pitch and join the core grid's M7 straps.
-define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE \
+define_pdn_grid -name banks -macro -cells $::env(BANK_MASTER) -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_stripe -grid banks -layer M5 -width 0.312 -spacing 1.488 -pitch 3.6 -offset 0.4
 add_pdn_stripe -grid banks -layer M6 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 0.4

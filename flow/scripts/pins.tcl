@@ -71,7 +71,7 @@ proc place_row {ports edge layers start stop} {
 # BANK ROW
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend banks $inst }
+  if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} { lappend banks $inst }
 }
 set row_bottom $die_top
 foreach inst $banks {

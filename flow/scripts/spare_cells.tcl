@@ -183,11 +183,27 @@ set step_y [expr {double($rows_top - $rows_bottom) / $lines}]
 # A tie cell drives at most 16 inputs. Repair would give each input a tie
 # cell of its own, which the dont_touch nets prevent.
 set fanout 16
+# A grid point over a bank gets no group, since the nearest rows lie at the
+# bank's edge, where the groups around it reach already. Only a core whose
+# rows pass beside the bank row has such points.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set spare_groups {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set line 0} {$line < $lines} {incr line} {
     set x [expr {$rows_left + ($column + 0.5) * $step_x}]
     set y [expr {$rows_bottom + ($line + 0.5) * $step_y}]
+    set over_bank 0
+    foreach box $bank_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set over_bank 1 }
+    }
+    if {$over_bank} continue
     set group grid_${column}_$line
     dict set spare_groups $group [spare_group $block $rows $bounds $group $spare_grid_cells $x $y $fanout]
   }
@@ -238,7 +254,7 @@ foreach {group cells} $spare_groups {
   }
 }
 puts [format "spare grid: %d groups of %d cells, %d x %d at %.1f x %.1f um" \
-  [expr {$columns * $lines}] [llength [dict get $spare_groups grid_0_0]] $columns $lines \
+  [dict size [dict filter $spare_groups key grid_*]] [llength [dict get $spare_groups grid_0_0]] $columns $lines \
   [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
 foreach kind [lsort [dict keys $kinds]] {
   puts [format "spare %-12s %4d" $kind [dict get $kinds $kind]]
