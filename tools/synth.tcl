@@ -17,7 +17,12 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+# The texel bank is the macro that BANK_MASTER names, 256 x 64 unless set.
+set bank_master fakeram_256x64
+if {[info exists ::env(BANK_MASTER)]} {
+  set bank_master $::env(BANK_MASTER)
+}
+read_liberty $lib_dir/$bank_master.lib
 
 # DFFHQx4 has no scan twin, so every flop stays a DFFHQN that the floorplan
 # swaps for an SDFH. Scan flops and clock gates are placed by hand only.

@@ -24,10 +24,15 @@ SYNTH_NETLIST := $(SYNTH_DIR)/amravati_tex.v
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 # The compact derivative is synthesized from the minimum-level ECO's patched
-# copy, and follows that RTL's content (build/eco/minlod/rtl.sha256).
+# copy, and follows that RTL's content (build/eco/minlod/rtl.sha256). The
+# 32 KB derivative's copy has a file list of its own, which the shell
+# expands in the recipes, since the copy may not exist when make starts.
 ifeq ($(DERIVATIVE),compact)
 SYNTH_RTL_FILES := $(addprefix build/eco/minlod/source/,$(RTL_FILES))
 SYNTH_RTL_INPUTS := build/eco/minlod/rtl.sha256
+else ifeq ($(DERIVATIVE),32kb)
+SYNTH_RTL_FILES := build/derivative/32kb/source/rtl/*.v
+SYNTH_RTL_INPUTS := build/derivative/32kb/rtl.sha256
 else
 SYNTH_RTL_FILES := $(RTL_FILES)
 SYNTH_RTL_INPUTS := $(RTL_FILES)
@@ -55,7 +60,7 @@ EQUIV_DIR := $(GRADE_BUILD)/flow/eqcheck
 EQUIV_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(BANK_MASTER).lib
 
 .PHONY: eqcheck
 eqcheck: $(PLACED_DEF)

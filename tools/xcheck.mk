@@ -24,7 +24,7 @@ xcheck:
 	rm -rf $(XCHECK_DIR)/rtl
 	mkdir -p $(XCHECK_DIR)/rtl
 	@$(XCHECK_SIM) $(sort $(wildcard $(XCHECK_RTL)/*.v)) tests/xcheck/icg_model.v \
-	  $(XCHECK_KIT)/fakeram_256x64.v tests/xcheck/tb_xcheck.sv > $(XCHECK_DIR)/rtl/xcheck.log 2>&1; \
+	  $(XCHECK_KIT)/$(BANK_MASTER).v tests/xcheck/tb_xcheck.sv > $(XCHECK_DIR)/rtl/xcheck.log 2>&1; \
 	  status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/rtl/xcheck.log,$$status)
 
 # The netlist's LVT and SLVT cells are passed to the kit's RVT models, the
@@ -34,7 +34,7 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	mkdir -p $(XCHECK_DIR)/netlist
 	python3 tests/xcheck/cell_aliases.py $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist/cell_aliases.v $(XCHECK_CELLS)
 	@$(XCHECK_SIM) -nospecify $(XCHECK_CELLS) $(XCHECK_DIR)/netlist/cell_aliases.v \
-	  $(XCHECK_KIT)/fakeram_256x64.v $(XCHECK_NETLIST) tests/xcheck/tb_xcheck.sv \
+	  $(XCHECK_KIT)/$(BANK_MASTER).v $(XCHECK_NETLIST) tests/xcheck/tb_xcheck.sv \
 	  > $(XCHECK_DIR)/netlist/xcheck.log 2>&1; \
 	  status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist/xcheck.log,$$status)
 
@@ -53,7 +53,7 @@ xcheck-routed:
 	  $(XCHECK_CELLS) $(XCHECK_PHYSICAL)
 	@start=$$(date +%s); \
 	  $(XCHECK_SIM) -nospecify $(XCHECK_CELLS) $(XCHECK_PHYSICAL) $(XCHECK_DIR)/routed/cell_aliases.v \
-	  $(XCHECK_KIT)/fakeram_256x64.v $(XCHECK_ROUTED_NETLIST) tests/xcheck/tb_xcheck.sv \
+	  $(XCHECK_KIT)/$(BANK_MASTER).v $(XCHECK_ROUTED_NETLIST) tests/xcheck/tb_xcheck.sv \
 	  > $(XCHECK_DIR)/routed/xcheck.log 2>&1; \
 	  status=$$?; echo "xcheck: $(XCHECK_ROUTED_NETLIST) simulated in $$(( $$(date +%s) - start )) s"; \
 	  $(call xcheck_verdict,$(XCHECK_DIR)/routed/xcheck.log,$$status)
