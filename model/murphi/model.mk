@@ -7,7 +7,7 @@ MODEL_CFLAGS     := -std=c11 -O2 -mcx16
 MODEL_RUMUR      := rumur --threads 1 --pack-state off --deadlock-detection stuttering --quiet
 MODEL_TIME_LIMIT := 300
 
-MODELS                 := fill_messages pipeline
+MODELS                 := fill_messages pipeline pipeline_32kb
 FILL_MESSAGES_FAULTS   := 1 2 3
 PIPELINE_FAULTS        := 1 2 3 4 5
 MODEL_FAULT_VARIANTS   := $(FILL_MESSAGES_FAULTS:%=fill_messages_fault%) \
