@@ -3,7 +3,7 @@ Cache models
 
 The fill path, the tags, the reference counts and the miss queue are
 model-checked in Murphi (the Rumur checker) before their RTL. There are
-two models in model/murphi/:
+two models of the released levels in model/murphi/:
 
 - the fill message model (``fill_messages.m``), in which the block, the
   fill request port, the L1 and the fill data port each move on their own,
@@ -15,10 +15,13 @@ two models in model/murphi/:
   and applies the rules of amravati-tex specification, Cache and fills,
   with no stall or bypass beyond those stated there.
 
-Both check ownership, data, order and deadlock. A beat, a request or a
-read that the receiving state does not expect is an error. Fields that
-carry the line and row of a beat for the checks only are marked ghost in
-the models.
+The 32 KB derivative writes its fills differently and has a pipeline
+model of its own (``pipeline_32kb.m``), described in the last section.
+
+All of them check ownership, data, order and deadlock. A beat, a request
+or a read that the receiving state does not expect is an error. Fields
+that carry the line and row of a beat for the checks only are marked
+ghost in the models.
 
 We run them with ``make model`` outside CI, and the planted faults of
 both with ``make model-faults``. The logs, with any trace, are written to
@@ -327,3 +330,256 @@ reference model's, and the bench fails on a time out.
   A and then C with no gap. The hit meets C's first pair write and waits
   one cycle, and its result is correct. The bench records that the
   collision occurred.
+
+
+32 KB derivative
+----------------
+
+The 32 KB derivative writes a line as two group writes of four beats
+instead of four pair writes, and a line stops being pending after its
+second group write (amravati-tex specification, 32 KB derivative, Fills).
+That changes the write rule and the pending rule that the released
+pipeline model checks. The derivative's pipeline model,
+``pipeline_32kb.m``, is written from the released one, which stays
+unchanged for the released levels.
+
+
+Model
+~~~~~
+
+Beats 4j to 4j + 2 are held, and in the cycle in which beat 4j + 3 is at
+the data port the fill unit writes group j of the slot at the tracking
+head. The 768-bit hold register is modelled as the number of beats it
+holds, with their line as a ghost field, and a group whose held beats are
+not of the port's line is written stale. The group write has priority on
+the banks, so a head that is ready in that cycle waits. The line stops
+being pending, and the tracking head is popped, at the edge of its second
+group write.
+
+The head is read when its line is not pending and, for the last probe of
+a footprint, when the accumulator holds a free result credit
+(amravati-tex specification, Cache and fills, rule 5). The model has no
+footprints, so the credit is an input of every cycle and any head may
+wait for it. Tags, reference counts, the round-robin pointer, the grant,
+the fill FIFOs, the L1 and the update sequence are those of the released
+pipeline model.
+
+We did not run the fill message model again. The group write changes
+what the block does with the beats, not the messages. The fill request,
+the eight beats of each line in request order and ``fill_data_ready`` are
+unchanged, and a line still stops being pending when its last beat is
+taken.
+
+
+Sizes
+~~~~~
+
+The model has one tag bank of one set with two ways and three line
+addresses, a miss queue of eight probes, and a fill request FIFO, a
+tracking FIFO and an L1 of two lines each. A probe uses one line.
+
+- Two ways are the fewest that hold two fills at once, so that one line's
+  beats can follow the previous line's with no gap. The third line lets a
+  miss find both ways referenced.
+- Sets do not interact, and the set function only decides which lines
+  share one, so one set is enough.
+- The queue has the design's depth. When every head has its credit, the
+  probes ahead of a line's probe are read one per cycle from the end of
+  the previous fill, and the line's first group write comes four beats
+  after that end at the earliest. A read then meets a first group write
+  only with four probes ahead of the line's probe, and a second group
+  write only with seven. Earlier forms of the model without the credit
+  input showed this: at a queue of three neither collision was reached,
+  and at five only the first one. With the credit input both were
+  reached at a queue of three.
+
+Larger tags did not fit the time limit. On an earlier form of this model
+without the credit input, two tag banks at the released sizes took
+4,853,640 states and 246 s at a queue of three, and at a queue of four we
+stopped the run after 769 s and 14.9 million states. On the same form,
+one tag bank of three ways and four lines at a queue of eight was stopped
+after 317 s and 6.2 million states.
+
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - how
+   * - ownership
+     - as in the released model, and the way of every queued probe holds
+       its line. A group is written only into a slot whose tag is its line
+       and still pending, and never under a queued probe of another line.
+   * - data
+     - a read compares both groups with the probe's line, and the read of
+       a line with group 0 written and group 1 not is reported on its
+       own. A line that is not pending holds both groups of its fill. The
+       hold holds as many beats as the beat counter has passed since the
+       last group write, all of the line at the tracking head.
+   * - banks
+     - a read never takes the banks in the cycle of a group write, and a
+       head that a group write held back is read in the next cycle if it
+       still has its credit.
+   * - order
+     - as in the released model.
+   * - deadlock
+     - stuttering deadlock detection, as in the released model.
+
+Covers show that these collisions are reached:
+
+- a stall for a free way and for the miss queue
+- a hit on a pending line, and a hit on a line between its group writes
+- a head that waits on a line between its group writes
+- a read that waits for a first group write, and one that waits for a
+  second group write
+- a valid line replaced, and a grant in the cycle in which a line
+  completes
+- a count equal to the queue depth, and a clear with valid lines
+
+
+Results of the derivative model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run by ``make model`` (rumur v2025.02.02, one thread, ``cc -O2 -mcx16``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - pipeline, 32 KB derivative
+     - 1,728,920
+     - 9,607,636
+     - 84 s
+     - no error, every cover hit
+
+The model finds no violation of the derivative's rules at these sizes. It
+took 84 s in each of two runs, under a third of the time limit. With the
+released models already built, ``make model`` took 4 min 10 s.
+
+Each new check was seen to fail once on a broken copy of the model, made
+outside the repository and run with the same options. The traces are the
+checker's shortest. Line A is the first line that misses, B or C the
+next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - check that fails
+     - trace
+   * - a line stops being pending at its first group write
+     - a line that is not pending holds its whole fill
+     - a miss on A and A's first four beats (7 cycles)
+   * - the same, without that check
+     - probe reads a line between its two group writes
+     - as above, and A's probe is read in the next cycle (8 cycles)
+   * - the read ignores the group write
+     - read and group write meet on the banks
+     - misses on A and C, beats back to back, and A's probe gets its
+       credit in the cycle of C's first group write (15 cycles)
+   * - the group write holds the banks for two cycles
+     - read waits more than one cycle for a group write
+     - as above, with the credit one cycle earlier (15 cycles)
+   * - a miss may take a referenced way that is not pending
+     - a queued probe's way holds its line
+     - misses on A and B, A is filled while A's probe waits for its
+       credit, and C takes A's way (12 cycles)
+   * - the same, without that check and the one-cycle check
+     - group written under a queued probe of another line
+     - as above, until C's first group write (23 cycles)
+   * - the hold is emptied only at the second group write
+     - the hold keeps the leading beats of the group at the tracking head
+     - a miss on A and A's first four beats (7 cycles)
+   * - a miss may take a pending way, without the queued-way check
+     - group written into a slot that its line does not own
+     - misses on A and B, C takes B's way while B is filled, and B's
+       first group write follows (15 cycles)
+
+With only the queued-way check removed, the copy that takes a referenced
+way fails the one-cycle check first. There the miss takes the way of a
+head that a group write has just held back, and the head then finds its
+line pending.
+
+
+Decisions
+~~~~~~~~~
+
+The specification leaves these details open, and the model takes the
+following choices. The RTL must keep them.
+
+1. The hold loads beats 4j to 4j + 2 by the block's own beat counter and
+   is empty after every group write. It needs no valid bits.
+2. The group write is decided on the state at the clock edge, from a
+   valid beat at the data port and the beat counter at 3 or 7. It writes
+   group ``beat_row[2]`` of the slot at the tracking head.
+3. The line stops being pending at the edge of its second group write,
+   never at its first, and the tracking head is popped at the same edge.
+4. A head that meets a group write is read in the next cycle if it still
+   has its credit. The next group write is at least four beats later, so
+   such a head never waits two cycles running.
+5. The released rules 1 to 4 and 7 to 12 hold unchanged. In particular a
+   miss takes neither a referenced way nor a pending one, and both broken
+   forms were seen to fail above.
+6. When results flow freely, a read meets a first group write only with
+   at least four probes ahead of the filling line's probe, and a second
+   group write only with seven, which needs the full ``MISS_QUEUE_DEPTH``
+   of 8. Tests reach them on purpose, or by withholding result credits.
+
+
+What the derivative model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tag banks 1 to 3, probes of several lines and grants with several
+  misses. The grant rules are unchanged, and the released pipeline model
+  checks them with two tag banks.
+- Eight sets of four ways and the set function.
+- The stall for fill FIFO room. With two ways, two fills in flight hold
+  both ways, so a miss stalls for a way before the FIFOs can stop it. The
+  grant keeps the FIFO condition, but that stall is not reached.
+- The held beats' data, which is a count with a ghost line, and the
+  texel data, bank mapping, half select and crossbar. A group is one
+  value per slot and group, and a read covers both groups of a line.
+- Footprints and the result path beyond the credit, which any head may
+  wait for in any cycle.
+- The rest, as listed for the released pipeline model: the fill request
+  port register, the walker and setup, resets, liveness, the old words of
+  a slot, the lookup stage with its forward, and a bound on the L1's
+  timing.
+
+
+Test cases for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correct model gave no counterexample, so the cases below are the
+collisions nearest to the new rules and the traces of the broken copies.
+The result of every footprint must equal the reference model's, and the
+bench fails on a time out.
+
+- Read meets a first group write. A probe misses on A, three probes hit
+  A, and a probe misses on C. The L1 returns A and then C with no gap.
+  The fourth probe is ready in the cycle of C's beat 3, waits one cycle,
+  and reads A. The bench records that the collision occurred.
+- Read meets a second group write. As above with six hits on A, which
+  fills the queue of eight. The seventh probe on A meets C's beat 7 and
+  waits one cycle, and C's probe is read after it.
+- Probe between group writes. A miss on A, and the L1 holds beat 4 for at
+  least ten cycles after beat 3 while probes hit A. They request no fill,
+  and none is read before the cycle after A's beat 7.
+- Withheld credit. A probe misses on A as the last probe of its
+  footprint, the next misses on C, and ``res_ready`` is held low so that
+  A's probe waits for its credit until C's beat 2 or beat 3. The read
+  waits only for the group write.
+- Busy set. Queued probes hold every way of a set, one of them a probe
+  whose credit is withheld and one a line still being filled, and a new
+  line misses in the set. It stalls until a count reaches zero, takes
+  neither way early, and every queued probe reads its own line.
+- Gaps inside groups. One line's beats back to back, another's with a gap
+  after every beat but beats 3 and 7. Every texel row must come from its
+  own beat.
