@@ -11,6 +11,18 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
 }
 estimate_parasitics -placement
 
+# BAND UNDER THE BANK ROW
+# The soft band that macro_place.tcl puts under the row steers global
+# placement only. It is removed before the placed design is written, since
+# DEF cannot hold a blockage that is both soft and partial.
+if {[info exists ::env(BANK_BAND)]} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # PLACED DESIGN
 # The sign-off's early check, the equivalence check and the pictures read the
 # placement as DEF and Verilog.
