@@ -448,3 +448,41 @@ Where requests meet
      - both proceed; the read returns the value before the write
    * - a write while an earlier write waits for ``B``
      - the second write is not accepted until the first ``B`` is sent
+
+
+32 KB derivative
+----------------
+
+``amravati_tex_32kb`` has release 1.0's ports and release 1.4's registers
+(``MIN_LOD`` at 0x018 and ``STATUS.IDLE``), and every result is equal bit
+for bit to the other levels'. The fill protocol is unchanged: each request
+asks for one 256-byte line, its eight beats return in request order, and
+``fill_data_ready`` is high whenever ``rst_core_n`` is released. What the
+ports see differently follows from the cache of 128 lines:
+
+- Fewer fill requests where a working set holds more than 64 and at most
+  128 lines that the set function spreads evenly (specification, 32 KB
+  derivative). A band of footprints one tile row high still sees 64
+  lines. Which probes miss, and so the number and order of the fill
+  requests, differs from the 16 KB levels for the same requests.
+- A line is read no earlier than the cycle after its beat 7 is taken, as
+  at the 16 KB levels. The beats are written in two groups of four, at
+  beats 3 and 7, so a fill holds up a read in at most one cycle of four,
+  against one of two at the 16 KB levels.
+- The derivative's RTL adds no pipeline stage, so a hit takes as many
+  cycles from request to result as at the 16 KB levels.
+
+Where requests meet, the derivative's outcomes differ in these rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a probe reads a line while another line is filled into the same banks
+     - the group write goes first; the read waits one cycle
+   * - a probe needs a line that is pending
+     - it waits in the miss queue until the line's second group write
+   * - a fill beat arrives while the block is reading
+     - the beat is accepted; beats 0 to 2 of a group are held, and beat 3
+       is written with them at once

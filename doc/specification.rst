@@ -1001,6 +1001,128 @@ the ECO layout, the spare-cell check and the clock checks at the new sink
 included, and the hand-off views must give a footprint equal to the
 derivative's.
 
+32 KB derivative
+~~~~~~~~~~~~~~~~
+
+``amravati_tex_32kb`` is the block for the high-end chips, whose large
+anisotropic footprints on big cube maps revisit more lines than 16 KB
+holds. It doubles the texel cache to 32 KB, with eight ``fakeram_256x128``
+banks (the same depth and timing view with 128-bit words, 16.72 x 84 um)
+and 128 lines, at 1.0 GHz, with release 1.0's ports, pin edges and pin
+order. It carries the latest function: the released RTL with the
+minimum-level patch, the idle-status patch and the derivative's own cache
+patch, applied in that order to a copy. Make's ``DERIVATIVE=32kb`` builds
+it under build/32kb. Clocks, uncertainty, derates, port budgets, modes,
+scan, the SLVT share, IR drop, insertion delay, skew and the block's own
+8 ps of hold are the 1.0 GHz block's. Each bank counts 8 mW for the grid
+and IR drop, because twice the columns are read per access. Results equal
+the model bit for bit, since the cache size only decides which probes
+miss.
+
+Cache organization
+^^^^^^^^^^^^^^^^^^
+
+The 128 lines are held in four tag banks of 8 sets of 4 ways. The tag bank
+is ``{ty[0], tx[0]}`` as released, so the up to four lines of a quad still
+use four tag banks. A slot is ``{tag bank, set, way}``, 7 bits. Reference
+counts, pending bits, the round-robin pointer of each set, the grant rules
+and the miss queue of 8 probes are unchanged. The set is the derivative's
+own function:
+
+- ``set[0] = tx[3] ^ ty[2] ^ ty[5] ^ F[0] ^ L[2]``
+- ``set[1] = tx[1] ^ tx[4] ^ ty[3] ^ F[1] ^ L[0] ^ L[3]``
+- ``set[2] = tx[2] ^ tx[5] ^ ty[1] ^ ty[3] ^ ty[4] ^ F[2] ^ L[1]``
+
+x and y enter in different orders, so that a diagonal run does not cancel.
+The function meets this stride table, for every face and level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of 8 tiles at a stride of 2, 4 or 8 tiles
+     - start
+     - sets reached
+   * - along x, y, the diagonal or the anti-diagonal
+     - a multiple of the run's span (8 x stride) on each axis that moves
+     - 8
+   * - along x or y
+     - any
+     - at least 4, no set holding more than 2 tiles
+   * - along the diagonal or the anti-diagonal
+     - any
+     - no set holding more than 3 tiles
+
+Eight sets from any start cannot be had at all three strides. A function
+that puts every run of 8 tiles at a stride of 2 into 8 sets must repeat
+every 16 tiles, and then a run at a stride of 4 visits only 4 of its
+values. The table therefore asks for 8 sets from aligned starts and bounds
+the rest. The released function's ``set[1:0]`` sees only ``tx[3]`` of a
+stride-8 run, so such a run would reach four sets. A short script checks
+the table on the model's set function (verification notes, 32 KB
+derivative).
+
+Texel ``(xi, yi)`` of a line lives in bank ``{xi[2], yi[0], xi[1]}`` as
+released, at word address ``{slot, yi[2]}``. Of the 128-bit word, the
+64-bit half is ``yi[1]`` (half 0 in bits 63:0) and the texel within the
+half is ``xi[0]``. A 2x2 quad then still reads at most four distinct
+banks, each at one word and one half. Each bank's word is cut to the
+quad's half by that bank's ``yi[1]`` in a half select beside the bank, so
+the crossbar takes eight 64-bit words as released.
+
+Fills
+^^^^^
+
+Beat ``r`` of a fill carries texel row ``r``. Word ``k`` of the beat goes
+to bank ``{k[1], r[0], k[0]}``, half ``r[1]``, word address
+``{slot, r[2]}``. The banks have no write mask, so a word is written
+whole: beats ``4j`` to ``4j + 2`` are held in a 768-bit register and
+written with beat ``4j + 3`` into all eight banks at ``{slot, j}`` in one
+cycle. This group write has priority on the banks, and a read that meets
+it waits one cycle, so fills take the banks one cycle in four at most. A
+line stops being pending after its second group write. Rules 1 to 4 and 7
+of the cache are unchanged, and rules 5 and 6 read with the group write in
+place of the pair write.
+
+The derivative's cache model (amravati-tex cache models, 32 KB
+derivative) checked these rules and fixed the following details, which
+the RTL keeps:
+
+- The hold loads beats ``4j`` to ``4j + 2`` by the block's own beat
+  counter and is empty after every group write, so it needs no valid
+  bits.
+- The group write is decided on the state at the clock edge, from a valid
+  beat at the data port and the beat counter at 3 or 7. It writes group
+  ``r[2]`` of the slot at the fill tracking head.
+- The line stops being pending at the edge of its second group write,
+  never at its first, and the tracking head is popped at the same edge.
+- A probe that meets a group write is read in the next cycle if it still
+  has its result credit. The next group write is at least four beats
+  later, so a read never waits two cycles running.
+- A miss takes neither a referenced way nor a pending one, as released.
+
+When results flow freely, a read meets a first group write only with at
+least four probes queued ahead of the filling line's probe, and a second
+group write only with seven, at the full ``MISS_QUEUE_DEPTH`` of 8.
+
+Capacity and throughput
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The tag bank takes ``ty[0]`` and ``tx[0]``, so the lines of one tile row
+(or column) use two tag banks, 64 lines. A footprint band one tile row
+high therefore sees 16 KB, as the quad's tag-bank property requires. The
+full 32 KB is reached by working sets of two or more tile rows and
+columns in even counts.
+
+The derivative keeps one probe per cycle on seam-crossing 16:1 footprints
+and one isotropic footprint every two cycles. It adds one probe per cycle
+on repeated passes of 16:1 footprints over a working set between 16 KB and
+32 KB, after the first pass. The working set is an aligned rectangle of
+whole tiles with even sides, at most 32 lines a tag bank and 4 a set
+under the set function (bench case ``reuse``, figure
+``reuse_probes_per_cycle``). Case ``reuse_row`` records the figure of a
+band one tile row high, with no limit.
+
+
 Test
 ----
 

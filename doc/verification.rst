@@ -1047,3 +1047,150 @@ of the ECO layout's netlist against the reference, the gate-level runs of
 the bench, the scan shift simulation through the chain that holds the new
 flop, and the four-state reset check on the reference and on the ECO
 netlist.
+
+
+32 KB derivative
+~~~~~~~~~~~~~~~~
+
+``amravati_tex_32kb`` runs the bench from its patched copy
+(``design_32kb.json``). Its twelve runs carry every released case and the
+two new ones, because a run can now hold several cases: ``+test=a,b``
+runs them one after the other, each after the bench's own reset of both
+domains, with its knobs, counters and state cleared first. A run of one
+case behaves as before. The runs are ``workload``, ``iso,invalidate``,
+``random``, ``seams``, ``special``, ``registers``, ``resets``, ``update``,
+``cache,groups``, ``minlod``, ``idle`` and ``reuse,reuse_row``, each at
+seed 1.
+
+Every released case keeps its expected results. Only the cache case's
+capacity checks follow the organization: the generator takes the tag
+banks, sets and ways from the model (``TAG_BANKS``, ``TAG_SETS``,
+``TAG_WAYS``), so its fully referenced set is built in each of the 32 sets
+with the lines of that set under the derivative's set function. Its case
+file is generated again, and every other released case file is generated
+again byte for byte.
+
+``test=reuse`` makes seven passes of 16:1 footprints, stepping 2 texels
+along u, over an aligned rectangle of 16 x 8 tiles (32 KB) on one face at
+level 0. The generator stops with an error unless the rectangle is
+aligned with even sides, holds 64 to 128 tiles and puts at most 32 lines
+in a tag bank and 4 in a set, and unless every pass reads exactly those
+tiles. The first pass is drained before the measured passes. The figure
+``reuse_probes_per_cycle`` is the probes of every measured footprint but
+the first, divided by the ``clk_core`` edges from the first measured
+result's handshake to the last one's. ``test=reuse_row`` does the same
+over 80 tiles of tile row 5 (20 KB), 40 lines in each of its two tag
+banks, and prints ``reuse_row_probes_per_cycle`` with no limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative's RTL
+     - release 1.4's 16 KB function
+   * - ``reuse_probes_per_cycle`` (goal at least 1.0)
+     - 1.0000, no line requested in the measured passes
+     - 0.1841, every line refilled on every pass (768 lines in 6 passes)
+   * - ``reuse_row_probes_per_cycle``
+     - 0.1880
+     - 0.1874 (480 lines in 6 passes)
+   * - ``seam_probes_per_cycle``, ``iso_cycles_per_footprint``
+     - 1.0, 2.0
+     - 1.0, 2.0
+
+The 16 KB figures come from the same bench in a copy pointed at the
+released banks. There the cache case fails its set-layout check alone (8
+lines in flight where a full set allows 4), because its tiles are chosen
+to share a set under the derivative's function and spread over several
+sets of the released one. Every result is bit for bit there too.
+
+We saw the new cases fail on a damaged expected result in each case file,
+on a copy of the RTL with bank 5's half select stuck low, and the
+generator stop on a rectangle not aligned to 16 tiles, on one 18 tiles
+wide, on a band of 64 tiles, on the released set function (8 lines in a
+set) and on footprint offsets that leave the working set. The twelve runs
+take about 5.4 s of simulation.
+
+``test=groups`` turns the scenarios of the derivative's cache model
+(amravati-tex cache models, 32 KB derivative) into stimulus at the ports.
+The bank reads do not show there, so the bench predicts the read edge of
+each one-probe footprint from the beats it saw: no earlier than one edge
+after the probe ahead, two edges after beat 7 of a line it waits for, one
+edge after the first pop when it waits for a result credit, and one edge
+later where it falls on a group write (the edge after beat 3 or 7). Each
+result must then follow its predicted read by one fixed latency (12
+cycles) over the whole case. The case first measures the result credits
+(8 behind a queue of 8) and stops on any other count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - stimulus
+     - checked at the ports
+   * - read meets a first group write
+     - three hits on a pending line A, then a miss on C, beats back to back
+     - every read on its predicted edge, exactly the fourth moved, only A
+       and C requested
+   * - the same with back-pressure
+     - eight held results take every credit, which returns at C's beat
+       1, 2, 3, 4 or 7
+     - read one edge after the pop, two at beats 3 and 7
+   * - read meets a second group write
+     - a full queue of 8 probes
+     - two reads moved, the probe on C read after the seventh
+   * - probes between the two group writes
+     - 100 idle cycles after beat 3, seven hits accepted meanwhile
+     - no result before beat 7, rows 4 to 7 bit for bit, only A requested
+   * - busy set
+     - all four ways held by queued probes, the pointer at each way, a
+       miss on E
+     - E requested after A's beat 7 and before B's, later probes on B
+       read B, every line of the set probed again
+   * - held beats
+     - the middle line of three with 1 to 3 idle cycles after each beat
+       but 3 and 7
+     - every row bit for bit, reads on schedule
+
+A last section checks the round-robin pointer of every one of the 32 sets
+by the lines that it requests. Only the cache unit bench sees the grant
+cycles, the group write itself and the hold register. We saw the case
+fail on a damaged expected value and on damaged copies of the RTL: pending
+cleared at the first group write, a read not held back by a group write,
+a group write that blocks reads for two cycles (caught by this case
+alone), a referenced or a pending way replaced, and the hold emptied only
+at the second group write.
+
+The set function's stride table (specification, 32 KB derivative) is
+checked by scripts/check_set_strides.py on the model's ``tag_set``, for
+every face and level 0 to 12. It passes on the derivative's model and
+fails on the released 2-bit function, where 23,000 runs miss the table.
+
+The unit benches of the changed units run on the patched copy:
+
+- The cache bench (tests/unit/cache) drives the cache with a behavioural
+  model of the 128-bit bank, at depths 8, 16 and 24 and seeds 1 to 3.
+  Each run checks about 8,500 probe reads and 3,300 fills, with 130 to 670
+  reads held back by a group write and four core resets with one, two or
+  three beats of a group held. It failed on three damaged copies of the
+  RTL: the beat counter's reset removed, the halves of the odd banks
+  swapped, and a line made ready after its first group write.
+- The address bench (tests/unit/tb_tex_addr.sv) checks the new word,
+  half and texel fields against the model's vectors, and fails on a
+  damaged expected value.
+- The model test (33 tests) checks the bank layout, the quad reads, that
+  the two group writes cover every texel of a line once, and the sets,
+  each against a damaged layout that it catches.
+
+On the patched copy the model test, the six unit benches and the bench
+pass (twelve runs in about 4.4 s of simulation). Coverage reached lines
+99.9% (1074 of 1075) and branches 99.8% (603 of 604), the default arm of
+the edge table alone unreached, as released. Mutants reached 96.7% (29 of
+30) over all modules and 90% (18 of 20) in control logic. No mutant of
+the default draw falls in the derivative's logic, and the three survivors
+are release 1.3's, as listed under Idle-status ECO. A second draw (seed
+2) left two survivors in the round-robin pointers of one set, which only
+change which free line is replaced. The pointer check of ``test=groups``
+was added for them and catches both. That draw leaves one survivor in
+released logic, the level offset in ``tex_addr.v`` line 47, which has no
+better test yet.
