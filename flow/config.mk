@@ -75,7 +75,16 @@ export MACRO_ROWS_HALO_Y = 2
 # 20.38 um row pieces are dropped (ROW_MIN_WIDTH below), which keeps the
 # channels for wiring and every cell under the row. A strip of rows beside
 # a narrower row drew the banks' logic into it and its wires across the
-# outer bank on M6, the only free horizontal layer over a bank.
+# outer bank on M6, the only free horizontal layer over a bank (run 42).
+#
+# The pairs are turned (R180 beside MX), so that each bank's clock,
+# address and enable pins sit at the bottom of its edge over the rows. The
+# trial of runs 43 and 44 gave both orientations bank clock slews under 31
+# ps with a buffer within 8 um of the pin; turned, the latest bank clock
+# pin is reached 52 ps earlier (258 against 311 ps at SS) and setup kept
+# 16 ps more at global routing, against a north strip of rows for the
+# released orientation. The band under the row (BANK_BAND, 10 um at 50%) took the
+# turned trial's overflow at the channel mouths from 44 to 1 (run 45).
 ifeq ($(FLOW_VARIANT),32kb)
 export BANK_CHANNEL = 12.0
 export BANK_ORIENTATION = turned
@@ -156,6 +165,15 @@ export PRE_FILLCELL_TCL = $(DESIGN_DIR)/scripts/hold_eco.tcl
 export HOLD_ECO_MARGIN = 12
 export HOLD_ECO_SETUP_MARGIN = 10
 export HOLD_ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# On the 32 KB derivative a hold cell under a channel drives the wire to a
+# write data pin up to 45 um up the bank's edge. The weakest delay cell
+# there left two pins 11 and 12 ps over the 320 ps slew limit at SS in the
+# sign-off's extraction of run 46, where the repair's estimate had them
+# under it, and every pin within 50 ps of the limit was such a cell. Design
+# repair behind the hold repair keeps 10% of each limit in hand.
+ifeq ($(FLOW_VARIANT),32kb)
+export HOLD_ECO_SLEW_MARGIN = 10
+endif
 
 # FINISHING
 # The banks have no layout of their own in the platform.

@@ -53,6 +53,17 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
   -verbose {*}$::env(ROUTER_HOLD_ARGS)
 
+# SLEW OF THE NEW CELLS
+# Where HOLD_ECO_SLEW_MARGIN is set (percent of each slew limit), slews are
+# repaired with that margin once the hold cells stand, because the wires of
+# the new cells are only estimated here, and hold is repaired again behind
+# that.
+if {[info exists ::env(HOLD_ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
+    -verbose {*}$::env(ROUTER_HOLD_ARGS)
+}
+
 # On a frozen layout (a functional ECO) every cell that stood before the
 # repair is locked, so that only the new cells move.
 set locked {}
