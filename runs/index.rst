@@ -29,7 +29,11 @@ run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
 ``signoff.csv`` were written by ``--record`` on run 36. Runs 37 to 39 are
 release 1.4's, on a new machine, and runs 40 and 41 sign off the
 minimum-level ECO levels against a reference that keeps the released
-gates.
+gates. Runs 42 to 47 are of the 32 KB derivative; the pictures ending in
+``_32kb`` are of run 47 (``make runs-picture congestion-picture
+DERIVATIVE=32kb``), and its rows of ``signoff.csv`` were written by
+``--record`` on run 47. Runs 42 to 45 ran on the flow of 86f7a0c before
+it was committed, with the settings that their rows name.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +498,63 @@ gates.
      - 0
      - 15,113.6; 15,126.7 (ECO, sign-off)
      - 21
+   * - 42
+     - 32 KB derivative, 13 um channels, row flush east, 45.5 um strip of rows west of it
+     - global routing
+     - +23.3
+     - 
+     - +8.6
+     - 498 (M6 448)
+     - 
+     - 
+     - 22
+   * - 43
+     - 32 KB derivative, turned pairs, row across the core (24.38 um channels without rows)
+     - global routing
+     - +28.5
+     - 0
+     - +10.0
+     - 44
+     - 
+     - 
+     - 22
+   * - 44
+     - as run 43 with the released orientation and a 5.4 um north strip
+     - global routing
+     - +12.4
+     - 0
+     - +10.0
+     - 1
+     - 
+     - 
+     - 22
+   * - 45
+     - as run 43 with a soft band of 10 um at 50% under the row
+     - global routing
+     - +28.1
+     - 0
+     - +10.0
+     - 1
+     - 
+     - 
+     - 22
+   * - 46
+     - 32 KB derivative, first full layout (0818b7a)
+     - sign-off: FAIL at electrical (2 hold cells' slew over 320 ps) and record
+     - +44.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 22,581.3 (sign-off)
+     - 22
+   * - 47
+     - as run 46 with a slew margin of 10% behind the routed hold repair
+     - sign-off: SIGNOFF PASS (27 passed), record written by ``--record``; own checks pass
+     - +44.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 22,581.3 (sign-off)
+     - 22

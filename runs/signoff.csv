@@ -68,6 +68,31 @@ amravati_tex_1g1_minlod,setup_slack_ns,0.037256
 amravati_tex_1g1_minlod,synth_cells,52076
 amravati_tex_1g1_minlod,timed_endpoints,49824
 amravati_tex_1g1_minlod,wire_length_um,328049
+amravati_tex_32kb,bench_fill_probes_per_cycle,0.7541
+amravati_tex_32kb,bench_iso_cycles_per_footprint,2
+amravati_tex_32kb,bench_quad_corner_lines_in_flight,16
+amravati_tex_32kb,bench_reuse_probes_per_cycle,1
+amravati_tex_32kb,bench_reuse_row_probes_per_cycle,0.188
+amravati_tex_32kb,bench_seam_probes_per_cycle,1
+amravati_tex_32kb,bench_stride2_diagonal_lines_in_flight,8
+amravati_tex_32kb,bench_stride2_x_lines_in_flight,8
+amravati_tex_32kb,bench_stride4_x_lines_in_flight,8
+amravati_tex_32kb,bench_stride4_y_lines_in_flight,8
+amravati_tex_32kb,bench_workload_from_ns,1571.5
+amravati_tex_32kb,bench_workload_to_ns,5395.5
+amravati_tex_32kb,cell_area_um2,11345.4
+amravati_tex_32kb,core_area_um2,17204.5
+amravati_tex_32kb,die_area_um2,38543.5
+amravati_tex_32kb,excepted_endpoints,24
+amravati_tex_32kb,exceptions,11
+amravati_tex_32kb,hold_slack_ns,0.009505
+amravati_tex_32kb,max_delays_ns,13
+amravati_tex_32kb,period_ns,1
+amravati_tex_32kb,power_mw,96.7289
+amravati_tex_32kb,setup_slack_ns,0.044082
+amravati_tex_32kb,synth_cells,59443
+amravati_tex_32kb,timed_endpoints,63792
+amravati_tex_32kb,wire_length_um,490666
 amravati_tex_compact,bench_fill_probes_per_cycle,0.7354
 amravati_tex_compact,bench_iso_cycles_per_footprint,2
 amravati_tex_compact,bench_quad_corner_lines_in_flight,16
