@@ -546,3 +546,107 @@ the ECO level's sign-off runs and run 39 its release run (runs, Runs 34 to
        until it has stopped ``clk_core``, as the integration notes state.
      - integration notes, Idle-status ECO; bench case ``idle`` with a
        request in the cycle after ``IDLE`` reads 1
+
+
+Review of the 32 KB derivative plan
+-----------------------------------
+
+The plan for the 32 KB derivative (specification, 32 KB derivative) was
+read against the requirements, the whole plan, the derivative's locked
+limits and the kit's views of the 128-bit bank by two reviewers who had
+no part in it, one working ordinary operation, limits and mode changes,
+and both the budgets. Both found D1 and D2. The bank mapping and quad
+reads (tile corners and clamped taps included), the four-beat group write
+and its pending rule, grants with four misses and a full miss queue,
+resets of either domain with beats held, the outline arithmetic, the
+channel's pin count and tracks, insertion delay, IR drop with 8 mW banks
+and the copied limits held. The plan and limits were fixed as below. D6
+was found while the set function of D2 was being chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The tag bank is ``{ty[0], tx[0]}``, so 16:1 footprints along u in
+       one tile row use two tag banks, 64 lines. 80 tiles of tile row 5
+       (20 KB, inside the claimed 16 to 32 KB) put 40 lines on the 32 ways
+       of each of those banks, and round robin on a cyclic pass then
+       misses every line on every pass.
+     - medium
+     - A band one tile row high sees 16 KB, as the quad's tag-bank
+       property requires, and the specification says so. The ``reuse``
+       working set is an aligned rectangle of whole tiles with even sides,
+       at most 32 lines a tag bank and 4 a set. A ``reuse_row`` case
+       records the one-row figure with no limit, and the limits' comment
+       states the working set.
+     - bench cases ``reuse`` (1.0 probes a cycle, goal 1.0) and
+       ``reuse_row`` (0.188, exactly the failing case) on the patched
+       copy; ``reuse`` gives 0.184 on release 1.4's 16 KB function
+       (verification notes, 32 KB derivative)
+   * - D2
+     - Kept as released, ``set[1:0]`` folds only ``tx[3:1]`` and
+       ``ty[3:1]``. Of a stride-8 run (``tx`` = t, t + 8, ..., t + 56) only
+       ``tx[3]`` changes, so with one new ``set[2]`` bit the run reaches
+       at most four of eight sets, and 20 such tiles (5 KB) thrash.
+     - medium
+     - The derivative's own 3-bit set function folds tile bits up to
+       ``tx[5]`` and ``ty[5]``, in different orders for x and y, with face
+       and level bits, to the stride table of the specification.
+     - scripts/check_set_strides.py on the model's set function: passes
+       on the derivative's, fails on the released 2-bit function (23,000
+       runs); the cache case's fully referenced set in each of the 32 sets
+   * - D3
+     - The bank clock pin is at the top of the 84 um edge in the
+       released orientation and the channel has no rows, so the bank
+       clock wire runs about 84 um unbuffered into 25 fF. An RC estimate
+       gives about 76 ps of slew on M5, over the 60 ps limit that the
+       released 42 um wire already needed a BUFx16f to meet.
+     - medium
+     - We chose from a placement and clock-tree trial at SS between
+       turning the pairs (R180 beside MX) and a strip of tapped rows along
+       the north edge. The pairs are turned; the figures of both are in
+       the specification.
+     - the trial of runs 43 and 44 (bank clock slew 25.0 to 27.8 ps turned,
+       26.1 to 30.6 ps with the strip, at SS); the project's clock tree
+       check at every register and bank clock pin at SS and FF in run 47
+       (worst clock slew 48.6 ps, limit 60 ps)
+   * - D4
+     - The released bank script falls back to two rows when one row is
+       too wide. Two rows of 84 um banks need more than 168 um of a
+       158 um core, so a wide channel would give an illegal placement.
+     - low
+     - No two-row fallback for a level that sets its channel: the bank
+       script stops with an error, and the core would widen within about
+       1.5:1 instead.
+     - the bank script stops on a core of 187.92 um (``one bank row needs
+       a core of 188.240 um``, runs 42 to 47); the derivative's floorplan
+       check in CI, which fails run 44's placement on the orientation of
+       all eight banks
+   * - D5
+     - The released block placed 12.9% more cells than it synthesized,
+       and the banks' hold-repaired input pins grow from 592 to 1,104,
+       so 57,000 synthesized cells give about 66,000 placed with the
+       spares, not 60,500, and the spare count and the cell ceiling's
+       comment rest on the low figure.
+     - low
+     - About 66,000 placed cells and about 1,000 spares in the plan. The
+       limits' cell ceiling is 132,000, twice the corrected estimate.
+     - run 47: 68,632 placed cells with 1,064 spares (59,451
+       synthesized), under the ceiling; ``signoff validate`` of the limits
+   * - D6
+     - The plan asked that runs of eight tiles at strides 2, 4 and 8 from
+       any start fall in eight sets. No set function can do so: one that
+       puts every run of 8 tiles at stride 2 into 8 sets must repeat every
+       16 tiles, and then a run at stride 4 visits only 4 of its values.
+     - low
+     - The stride table asks for eight sets from starts aligned to the
+       run's span and bounds the rest (at most 2 tiles a set along x or
+       y, at most 3 along a diagonal).
+     - scripts/check_set_strides.py, which checks all three rows of the
+       table

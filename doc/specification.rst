@@ -1122,6 +1122,98 @@ under the set function (bench case ``reuse``, figure
 ``reuse_probes_per_cycle``). Case ``reuse_row`` records the figure of a
 band one tile row high, with no limit.
 
+Outline and floorplan
+^^^^^^^^^^^^^^^^^^^^^
+
+The outline follows from the patched copy's synthesis with the released
+1.0 GHz settings (run 47's, runs 42 to 47):
+
+- 59,451 cells, 15,191 of them registers, and 20,352.9 um2 of cells and
+  banks: 9,117.1 um2 of cells and 11,235.8 um2 in the eight banks. The
+  plan had estimated 57,000 cells and 20,190 um2 from the compact
+  derivative's synthesis. The cache changes came out at 8,128 cells over
+  the compact derivative's 51,323, against the planned 5,500.
+- At 54% and 1.5:1 the core is 20,352.9 / 0.54 = 37,691 um2, which snaps
+  to 237.762 x 158.49 um (4403 sites, 587 rows). With the released pin
+  margin of 1.08 um a side the die is 239.922 x 160.65 um (38,543.5 um2,
+  under the limit of 42,000 um2).
+- The banks must stay one row of four pairs along the north edge, so that
+  the crossbar and fill paths keep the data flow. Each pair's channel
+  carries 2 x 267 signal pins on M4 along 84 um, whose wires leave it
+  southwards on M3, M5 and M7. These give 27.8, 20.8 and 15.6 tracks a
+  um, about 46 a um after the grid's straps and a reserve of 25%, so the
+  channel alone carries all 534 wires at 11.6 um. We take 12 um as the
+  least channel, and one row then needs 4 x (2 x 16.72 + 12) + 3 x 2.16 =
+  188.24 um of the core's width. The core is wider, so it is not widened.
+  There is no two-row fallback: two rows of 84 um banks do not fit under
+  the north edge, and the bank script stops with an error when one row
+  does not fit.
+- As released, the row spans the core's width, so the channels are
+  24.38 um wide. Their 20.38 um row pieces between the halos are dropped,
+  so every cell stands under the row. A row at the least channel with a
+  strip of rows beside it (run 42) drew the banks' logic into the strip
+  and its wires across the outer bank on M6, the only free horizontal
+  layer over a bank, and global routing overflowed by 498.
+
+The cells and banks of the synthesis fill 54.0% of the core (54.6% by the
+cells' LEF outlines, which the floorplan check counts). The derivative's
+window is 54 +/- 2% at the start and 54% to 61% at global placement, where
+taps, port and scan buffers and the spare cells come on top; run 47 gave
+58.8% there and 60.1% in the final layout.
+
+The pairs are turned (R180 beside MX), with each bank's clock, address and
+enable pins at the bottom of its edge, facing the rows below. A placement
+and clock-tree trial decided it (runs 43 and 44, at SS with wires
+estimated from the placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - turned pairs
+     - released orientation (MY beside R0) with a 5.4 um strip of rows
+       along the north edge
+   * - bank clock slew; buffer to pin
+     - 25.0 to 27.8 ps; 4.9 to 7.4 um
+     - 26.1 to 30.6 ps; 5.0 to 8.1 um
+   * - bank clock arrival
+     - 219.8 to 258.3 ps
+     - 268.7 to 310.6 ps
+   * - worst read path (bank, half select, crossbar register)
+     - +317.9 ps
+     - +309.7 ps
+   * - setup at global routing; overflow
+     - +28.5 ps; 44
+     - +12.4 ps; 1
+
+The tree script's bank clock buffer stands within 8 um of the pin in
+either orientation, so the slew that an unbuffered 84 um wire would give
+did not arise in either. We took the turned pairs for the 52 ps less
+insertion delay at the latest bank pin, against the limit of 350 ps with
+the routed wires still to come, and for the 16 ps more setup. The turned
+pairs' overflow lay at the channel mouths, where the half selects, the
+fill hold register and the crossbar stand and the pins' wires turn into
+the rows. A soft band 10 um high under the row's halo with the placement
+density held to 50% took it to 1 (run 45), and global routing of the full
+layout ended with none.
+
+The rest of the floorplan is the released one, built by the released
+scripts by query: fill data word ``k`` enters above pair ``k``, the
+crossbar lies in the band below the row, then tags, miss queue and fill
+control, address generation and the walker, setup by the request pins on
+the west edge, which start below the row, the filter and accumulator by
+the result pins, the configuration slave by the AXI4-Lite pins on the
+south edge and the clocks in the middle of that edge. Every pin keeps its
+edge, layers and order along the edge. The clock trunk runs about 160 um
+to the bank row, and ``clk_core`` reached its latest pin at 240.2 ps at
+SS in run 47.
+
+Run 47 placed 68,632 cells: the synthesis, 3,977 hold cells, the clock
+tree, port and scan buffers, and 1,064 spare cells in 48 grid groups and
+four pools, as on the compact derivative. That is 2,632 over the plan's
+66,000, about the synthesis's excess over its estimate. The SLVT share is
+9.70%.
+
 
 Test
 ----
