@@ -462,7 +462,11 @@ equivalence proof of the placed netlist. The same stream then runs the
 idle-status ECO's lock, design and bench checks from its own patched copy,
 and builds its reference netlist from the derivative's synthesis and
 proves it equal to the patched RTL. The ECO stream also runs the model
-test and the unit testbenches on the idle-status copy.
+test and the unit testbenches on the idle-status copy. A sixth stream
+runs the 32 KB derivative's lock, design and bench checks from its own
+patched copy, then its flow through global placement with the spare
+cells, its floorplan and scan check, the early sign-off and the
+equivalence proof of the placed netlist against the copy's RTL.
 
 
 Building a release
