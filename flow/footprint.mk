@@ -79,13 +79,33 @@ FOOTPRINT_COMPACT_DEF := build/compact/flow/orfs/results/asap7/amravati_tex/comp
 FOOTPRINT_COMPACT_LEF := build/compact/handoff/amravati_tex.lef
 
 # $(call footprint_order,DEF,LEF,REPORT)
-footprint_order = rm -f $(3) && $(FOOTPRINT_CHECK) --compare order --def $(1) --lef $(2) --report $(3)
+footprint_order = rm -f $(3) && $(FOOTPRINT_CHECK) --compare order $(FOOTPRINT_ORDER_OPTIONS) --def $(1) --lef $(2) \
+  --report $(3)
 
 .PHONY: footprint-compare-compact footprint-compare-compact-self
+
+footprint-compare-compact footprint-compare-compact-self: FOOTPRINT_ORDER_OPTIONS :=
 
 footprint-compare-compact:
 	mkdir -p $(FOOTPRINT_COMPACT_DIR)
 	$(call footprint_order,$(FOOTPRINT_COMPACT_DEF),$(FOOTPRINT_COMPACT_LEF),$(FOOTPRINT_COMPACT_DIR)/footprint.rpt)
+
+# 32 KB DERIVATIVE AGAINST RELEASE 1.0
+# As the compact derivative, but its banks are another master in other
+# orientations, so those are listed with the places and only the bank
+# names and status must match.
+FOOTPRINT_32KB_DIR := $(FOOTPRINT_DIR)/32kb
+FOOTPRINT_32KB_DEF := build/32kb/flow/orfs/results/asap7/amravati_tex/32kb/6_final.def
+FOOTPRINT_32KB_LEF := build/32kb/handoff/amravati_tex.lef
+
+.PHONY: footprint-compare-32kb footprint-compare-32kb-self
+
+footprint-compare-32kb footprint-compare-32kb-self: FOOTPRINT_ORDER_OPTIONS := --banks-changed \
+  --macro fakeram_256x64 --macro fakeram_256x128
+
+footprint-compare-32kb:
+	mkdir -p $(FOOTPRINT_32KB_DIR)
+	$(call footprint_order,$(FOOTPRINT_32KB_DEF),$(FOOTPRINT_32KB_LEF),$(FOOTPRINT_32KB_DIR)/footprint.rpt)
 
 # The comparison must fail on copies of the derivative's DEF and abstract
 # with two neighboring south-edge pins swapped along the edge (pin order)
@@ -93,12 +113,18 @@ footprint-compare-compact:
 # pass on both undamaged. Only x is swapped and only y mirrored, so each pin
 # keeps its layer and its shape.
 FOOTPRINT_COMPACT_SELF_DIR := $(FOOTPRINT_COMPACT_DIR)/self
+footprint-compare-compact-self: FOOTPRINT_DERIVATIVE_DEF := $(FOOTPRINT_COMPACT_DEF)
+footprint-compare-compact-self: FOOTPRINT_DERIVATIVE_LEF := $(FOOTPRINT_COMPACT_LEF)
+footprint-compare-compact-self: FOOTPRINT_DERIVATIVE_SELF_DIR := $(FOOTPRINT_COMPACT_SELF_DIR)
+footprint-compare-32kb-self: FOOTPRINT_DERIVATIVE_DEF := $(FOOTPRINT_32KB_DEF)
+footprint-compare-32kb-self: FOOTPRINT_DERIVATIVE_LEF := $(FOOTPRINT_32KB_LEF)
+footprint-compare-32kb-self: FOOTPRINT_DERIVATIVE_SELF_DIR := $(FOOTPRINT_32KB_DIR)/self
 FOOTPRINT_SWAPPED_PINS := axi_araddr[0] axi_araddr[1]
 FOOTPRINT_MOVED_PIN := axi_araddr[2]
 
-footprint-compare-compact-self:
-	rm -rf $(FOOTPRINT_COMPACT_SELF_DIR)
-	mkdir -p $(FOOTPRINT_COMPACT_SELF_DIR)
+footprint-compare-compact-self footprint-compare-32kb-self:
+	rm -rf $(FOOTPRINT_DERIVATIVE_SELF_DIR)
+	mkdir -p $(FOOTPRINT_DERIVATIVE_SELF_DIR)
 	awk -v first='$(word 1,$(FOOTPRINT_SWAPPED_PINS))' -v second='$(word 2,$(FOOTPRINT_SWAPPED_PINS))' \
 	  '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && $$1 == "-" {name = $$2} \
 	  pins && (name == first || name == second) {for (field = 1; field < NF; field++) \
@@ -108,15 +134,15 @@ footprint-compare-compact-self:
 	      break}} \
 	  FNR != NR {print} \
 	  END {if (swapped != 2) exit 1; print "swapped x of pins " first " and " second > "/dev/stderr"}' \
-	  $(FOOTPRINT_COMPACT_DEF) $(FOOTPRINT_COMPACT_DEF) > $(FOOTPRINT_COMPACT_SELF_DIR)/swapped_pins.def \
-	  || { echo "footprint-compare-compact-self: pins not swapped in $(FOOTPRINT_COMPACT_DEF)"; exit 1; }
+	  $(FOOTPRINT_DERIVATIVE_DEF) $(FOOTPRINT_DERIVATIVE_DEF) > $(FOOTPRINT_DERIVATIVE_SELF_DIR)/swapped_pins.def \
+	  || { echo "$@: pins not swapped in $(FOOTPRINT_DERIVATIVE_DEF)"; exit 1; }
 	awk -v pin='$(FOOTPRINT_MOVED_PIN)' '/^DIEAREA / {top = $$8} \
 	  /^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && $$1 == "-" {name = $$2} \
 	  pins && name == pin && top {for (field = 1; field < NF; field++) if ($$field ~ /^(FIXED|PLACED)$$/) { \
 	    $$(field + 3) = top - $$(field + 3); moved++; break}} \
 	  {print} END {if (moved != 1) exit 1; print "mirrored pin " pin " onto the north edge" > "/dev/stderr"}' \
-	  $(FOOTPRINT_COMPACT_DEF) > $(FOOTPRINT_COMPACT_SELF_DIR)/moved_pin.def \
-	  || { echo "footprint-compare-compact-self: pin not moved in $(FOOTPRINT_COMPACT_DEF)"; exit 1; }
+	  $(FOOTPRINT_DERIVATIVE_DEF) > $(FOOTPRINT_DERIVATIVE_SELF_DIR)/moved_pin.def \
+	  || { echo "$@: pin not moved in $(FOOTPRINT_DERIVATIVE_DEF)"; exit 1; }
 	awk -v first='$(word 1,$(FOOTPRINT_SWAPPED_PINS))' -v second='$(word 2,$(FOOTPRINT_SWAPPED_PINS))' \
 	  '$$1 == "PIN" {name = $$2} $$1 == "END" && $$2 == name {name = ""} \
 	  (name == first || name == second) && $$1 == "RECT" { \
@@ -126,41 +152,41 @@ footprint-compare-compact-self:
 	  FNR != NR {print} \
 	  END {if (swapped != 2 || rectangles[first] != 1 || rectangles[second] != 1) exit 1; \
 	    print "swapped x of pins " first " and " second > "/dev/stderr"}' \
-	  $(FOOTPRINT_COMPACT_LEF) $(FOOTPRINT_COMPACT_LEF) > $(FOOTPRINT_COMPACT_SELF_DIR)/swapped_pins.lef \
-	  || { echo "footprint-compare-compact-self: pins not swapped in $(FOOTPRINT_COMPACT_LEF)"; exit 1; }
+	  $(FOOTPRINT_DERIVATIVE_LEF) $(FOOTPRINT_DERIVATIVE_LEF) > $(FOOTPRINT_DERIVATIVE_SELF_DIR)/swapped_pins.lef \
+	  || { echo "$@: pins not swapped in $(FOOTPRINT_DERIVATIVE_LEF)"; exit 1; }
 	awk -v pin='$(FOOTPRINT_MOVED_PIN)' '$$1 == "SIZE" && $$3 == "BY" {top = $$4} \
 	  $$1 == "PIN" {name = $$2} $$1 == "END" && $$2 == name {name = ""} \
 	  name == pin && $$1 == "RECT" && top { \
 	    low = $$3; $$3 = sprintf("%.4f", top - $$5); $$5 = sprintf("%.4f", top - low); moved++} \
 	  {print} END {if (moved != 1) exit 1; print "mirrored pin " pin " onto the north edge" > "/dev/stderr"}' \
-	  $(FOOTPRINT_COMPACT_LEF) > $(FOOTPRINT_COMPACT_SELF_DIR)/moved_pin.lef \
-	  || { echo "footprint-compare-compact-self: pin not moved in $(FOOTPRINT_COMPACT_LEF)"; exit 1; }
-	$(call footprint_order,$(FOOTPRINT_COMPACT_DEF),$(FOOTPRINT_COMPACT_LEF),$(FOOTPRINT_COMPACT_SELF_DIR)/undamaged.rpt) \
-	  > /dev/null || { echo "footprint-compare-compact-self: the undamaged files fail:"; \
-	  grep '^fail' $(FOOTPRINT_COMPACT_SELF_DIR)/undamaged.rpt; exit 1; }
-	echo "footprint-compare-compact-self: the undamaged files pass"
+	  $(FOOTPRINT_DERIVATIVE_LEF) > $(FOOTPRINT_DERIVATIVE_SELF_DIR)/moved_pin.lef \
+	  || { echo "$@: pin not moved in $(FOOTPRINT_DERIVATIVE_LEF)"; exit 1; }
+	$(call footprint_order,$(FOOTPRINT_DERIVATIVE_DEF),$(FOOTPRINT_DERIVATIVE_LEF),$(FOOTPRINT_DERIVATIVE_SELF_DIR)/undamaged.rpt) \
+	  > /dev/null || { echo "$@: the undamaged files fail:"; \
+	  grep '^fail' $(FOOTPRINT_DERIVATIVE_SELF_DIR)/undamaged.rpt; exit 1; }
+	echo "$@: the undamaged files pass"
 	status=0; \
 	for case in swapped_pins.def swapped_pins.lef moved_pin.def moved_pin.lef; do \
-	  def=$(FOOTPRINT_COMPACT_DEF); lef=$(FOOTPRINT_COMPACT_LEF); \
+	  def=$(FOOTPRINT_DERIVATIVE_DEF); lef=$(FOOTPRINT_DERIVATIVE_LEF); \
 	  case $$case in \
-	    *.def) def=$(FOOTPRINT_COMPACT_SELF_DIR)/$$case; prefix= ;; \
-	    *.lef) lef=$(FOOTPRINT_COMPACT_SELF_DIR)/$$case; prefix="abstract " ;; \
+	    *.def) def=$(FOOTPRINT_DERIVATIVE_SELF_DIR)/$$case; prefix= ;; \
+	    *.lef) lef=$(FOOTPRINT_DERIVATIVE_SELF_DIR)/$$case; prefix="abstract " ;; \
 	  esac; \
 	  case $$case in \
 	    swapped_pins.*) group="$${prefix}pin order" ;; \
 	    moved_pin.*) group="$${prefix}pin edges" ;; \
 	  esac; \
-	  report=$(FOOTPRINT_COMPACT_SELF_DIR)/$$case.rpt; \
+	  report=$(FOOTPRINT_DERIVATIVE_SELF_DIR)/$$case.rpt; \
 	  if $(call footprint_order,$$def,$$lef,$$report) > /dev/null; then \
-	    echo "footprint-compare-compact-self: $$case passed"; status=1; \
+	    echo "$@: $$case passed"; status=1; \
 	  elif ! grep -q "^fail $$group:" $$report; then \
-	    echo "footprint-compare-compact-self: $$case fails, but not on its $$group:"; \
+	    echo "$@: $$case fails, but not on its $$group:"; \
 	    grep '^fail' $$report; status=1; \
 	  elif [ $${case%.*} = moved_pin ] && ! grep -qF "derivative pin $(FOOTPRINT_MOVED_PIN): north," $$report; then \
-	    echo "footprint-compare-compact-self: $$case does not show $(FOOTPRINT_MOVED_PIN) on the north edge:"; \
+	    echo "$@: $$case does not show $(FOOTPRINT_MOVED_PIN) on the north edge:"; \
 	    grep -A 2 "^fail $$group:" $$report; status=1; \
 	  else \
-	    echo "footprint-compare-compact-self: $$case fails on its $$group as it must:"; \
+	    echo "$@: $$case fails on its $$group as it must:"; \
 	    grep -A 4 '^fail' $$report; \
 	  fi; \
 	done; exit $$status

@@ -20,9 +20,19 @@ INSTANCES := 96
 
 .PHONY: power-activity power-corners
 
+# The 32 KB derivative's bench and bank model are those of its patched
+# copy, so its activity is simulated from the copy's root.
+ifeq ($(DERIVATIVE),32kb)
+POWER_ROOT := $(CACHE32_SOURCE)/
+power-activity: cache32-source
+else
+POWER_ROOT :=
+endif
+
 power-activity:
 	@test -s "$(FINAL_NETLIST)" || { echo "power: FAIL, no routed netlist at '$(FINAL_NETLIST)'"; exit 1; }
-	SIMULATE='$(SIMULATE)' python3 scripts/power_activity.py $(FINAL_NETLIST) $(POWER_DIR)/activity
+	SIMULATE='$(SIMULATE)' python3 $(POWER_ROOT)scripts/power_activity.py $(abspath $(FINAL_NETLIST)) \
+	  $(abspath $(POWER_DIR))/activity
 
 power-corners: power-activity
 	@for file in $(FINAL_DEF) $(FINAL_SPEF); do \

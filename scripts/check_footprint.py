@@ -744,7 +744,7 @@ def compare_pin_order(report, prefix, reference, derivative):
     report.listing(prefix + "pin places", bool(changed), f"{len(moved)} of {len(signals)} signal pins moved", details)
 
 
-def compare_layout_order(report, reference, derivative):
+def compare_layout_order(report, reference, derivative, banks_changed=False):
     compare_pin_order(report, "", reference["places"], derivative["places"])
 
     def fields(macro):
@@ -755,14 +755,33 @@ def compare_layout_order(report, reference, derivative):
                 "orientation": placement[-1] if len(placement) > 1 else "none"}
 
     names = sorted(set(reference["macros"]) | set(derivative["macros"]))
-    differences = []
-    for name in names:
-        pair = [fields(layout["macros"].get(name)) for layout in (reference, derivative)]
-        if pair[0] != pair[1]:
-            differences.append(item_difference("", *pair))
     masters = ", ".join(sorted({macro["master"] for macro in reference["macros"].values()}))
-    report.group("macros", f"{len(names) - len(differences)} of {len(names)} {masters} with the reference's name, "
-                 "master, status and orientation", differences)
+
+    # A derivative with other banks keeps the reference's bank names and
+    # status; their masters and orientations are listed.
+    if banks_changed:
+        differences = []
+        details = []
+        for name in names:
+            pair = [fields(layout["macros"].get(name)) for layout in (reference, derivative)]
+            kept = [None if field is None else {"name": field["name"], "status": field["status"]} for field in pair]
+            if kept[0] != kept[1]:
+                differences.append(item_difference("", *kept))
+            elif pair[0] != pair[1]:
+                details.append(f"{name}: {pair[0]['master']} {pair[0]['orientation']} to "
+                               f"{pair[1]['master']} {pair[1]['orientation']}")
+        report.group("macros", f"{len(names) - len(differences)} of {len(names)} {masters} with the reference's "
+                     "name and status", differences)
+        report.listing("macro masters and orientations", bool(details),
+                       f"{len(details)} of {len(names)} changed", details)
+    else:
+        differences = []
+        for name in names:
+            pair = [fields(layout["macros"].get(name)) for layout in (reference, derivative)]
+            if pair[0] != pair[1]:
+                differences.append(item_difference("", *pair))
+        report.group("macros", f"{len(names) - len(differences)} of {len(names)} {masters} with the reference's "
+                     "name, master, status and orientation", differences)
 
     details = []
     for name in [name for name in names if name in reference["macros"] and name in derivative["macros"]]:
@@ -802,6 +821,9 @@ def main():
                         help="equal: every item as in the reference (a speed grade); order: the same pins, edges, "
                         "layers, order along each edge, supply pins, macro masters and obstructed layers, with die "
                         "size and places listed (a derivative with its own outline)")
+    parser.add_argument("--banks-changed", action="store_true",
+                        help="with --compare order: the derivative's banks keep the reference's names and status, "
+                        "and their masters and orientations are listed")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     macro_masters = set(arguments.macro or ["fakeram_256x64"])
@@ -824,7 +846,11 @@ def main():
         except ParseError as error:
             report.unreadable(f"{role}: {error}")
 
-    comparisons = ((compare_layout_order, compare_abstract_order) if order else (compare_layouts, compare_abstracts))
+    if arguments.banks_changed and not order:
+        parser.error("--banks-changed needs --compare order")
+    layout_order = lambda report, reference, derivative: compare_layout_order(report, reference, derivative,
+                                                                              arguments.banks_changed)
+    comparisons = ((layout_order, compare_abstract_order) if order else (compare_layouts, compare_abstracts))
     for kind, compare in zip(("DEF", "LEF"), comparisons):
         if (kind, True) in parsed and (kind, False) in parsed:
             compare(report, parsed[kind, True], parsed[kind, False])
@@ -832,7 +858,8 @@ def main():
     groups = ORDER_GROUPS if order else GROUPS
     title = "footprint order" if order else "footprint"
     failed = report.unread or report.differing or report.compared != len(groups)
-    failed = failed or (order and report.listed != len(ORDER_LISTS))
+    lists = ORDER_LISTS + (("macro masters and orientations",) if arguments.banks_changed else ())
+    failed = failed or (order and report.listed != len(lists))
     if failed:
         missing = [f"{count} {text}" for count, text in ((len(groups) - report.compared, "not compared"),
                                                           (report.unread, "files not read")) if count]
@@ -840,7 +867,7 @@ def main():
                     + "".join(f", {text}" for text in missing))
     elif order:
         report.line(f"pass {title}: {len(groups)} of {len(groups)} required groups equal, "
-                    f"{report.changed} of {len(ORDER_LISTS)} listed groups changed")
+                    f"{report.changed} of {len(lists)} listed groups changed")
     else:
         report.line(f"pass {title}: {len(groups)} of {len(groups)} item groups equal")
     if arguments.report:
