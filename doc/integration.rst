@@ -982,6 +982,172 @@ with figures within 0.2 ps of its own list.
        derivative.
 
 
+32 KB derivative (release 1.5)
+------------------------------
+
+``amravati_tex_32kb`` doubles the texel cache to 32 KB with eight
+``fakeram_256x128`` banks and 128 lines, at 1.0 GHz, with release 1.4's
+function and registers (specification, 32 KB derivative; interface, 32 KB
+derivative). It is a layout of its own, with its own abstract. Its views
+are built by ``make handoff DERIVATIVE=32kb`` into build/32kb/handoff,
+with the same file names and module name as the release's, so a cluster
+takes either block's views as a whole but never mixes them.
+
+What changes for the top against release 1.0 (``make
+footprint-compare-32kb``, which compares the derivative's final DEF and
+abstract of run 47 with release 1.0's and lists the banks as changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - 32 KB derivative
+   * - die
+     - 194.022 x 130.14 um (25,250.0 um2)
+     - 239.922 x 160.65 um (38,543.5 um2), 13,293.4 um2 more
+   * - 96 copies
+     - 2.424 mm2
+     - 3.700 mm2
+   * - west pins (request, then result)
+     - 356 from 3.088 to 85.020 um
+     - 356 from 3.088 to 73.548 um
+   * - north pins (fill)
+     - 292 from 3.420 to 190.608 um
+     - 292 from 3.948 to 235.920 um
+   * - south pins (scan, clocks, resets, AXI4-Lite)
+     - 128 from 84.012 to 141.712 um, clocks at the middle
+     - 128 from 106.956 to 164.688 um, clocks at the middle
+   * - banks
+     - eight ``fakeram_256x64`` from 87.024 um up, MY beside R0
+     - eight ``fakeram_256x128`` from 75.528 um up, turned pairs (R180
+       beside MX)
+   * - supply pins on M9
+     - 18 shapes a net
+     - 22 shapes a net
+   * - bank power for the grid
+     - 4 mW a bank
+     - 8 mW a bank
+
+775 of the 776 signal pins moved, and every bank changed, so the top must
+take the derivative's abstract and place its routing to the new pin
+places. What stays as in release 1.0: every signal pin's edge, layer and
+order along its edge (the comparison requires them equal), the supply
+pins' names, layer and use, the bank names, the layers that the abstract
+blocks, the port budgets, the clocks and their relation, the insertion
+delay and skew limits, the reset rules and pins, the scan ports, and the
+routing rules over the block. The registers are release 1.4's, with
+``MIN_LOD`` at 0x018 and ``STATUS.IDLE``. The comparison was seen to fail
+on copies of the DEF and abstract with two south-edge pins swapped and
+with one pin moved to the north edge (``make
+footprint-compare-32kb-self``).
+
+Clock figures of the derivative, from flat timing of run 47's views by
+the read-in check (``make handoff-check DERIVATIVE=32kb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - late arrival at the flops (ps)
+     - late arrival at the banks (ps)
+   * - ``clk_core``, SS
+     - 205.2 to 241.8, mean 224.0
+     - 190.9 to 225.1
+   * - ``clk_cfg``, SS
+     - 117.6 to 119.9, mean 118.8
+     -
+   * - ``clk_core``, FF
+     - 121.9 to 145.0, mean 133.8
+     - 114.4 to 143.8
+   * - ``clk_cfg``, FF
+     - 68.3 to 70.6, mean 69.4
+     -
+
+The top must keep ``clk_cfg`` between 18.4 ps early and 85.0 ps late
+against ``clk_core`` at the block's pins at FF (63.3 ps early and 158.9 ps
+late at SS). The late limit is the update sequence's flag into the
+slave's write readies, as at release 1.0 (84.3 ps late at FF).
+
+The derivative carries 1,064 spare cells (names ``spare_*``), tied and
+open as on the compact derivative.
+
+Ports outside the models' tolerance, 32 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make handoff-check DERIVATIVE=32kb`` on run 47's views, against
+its sign-off figures. Flat timing equals the sign-off's within 0.6 ps in
+both modes at SS and FF. The reset pins stand as in the release's list,
+for the same reason. The other rows are pessimistic: the model asks for
+more setup or hold than flat timing needs.
+
+The fill data pins on the north edge reach their registers below the
+bank row, across its 84 um. At those pins the models and flat timing
+differ by 5 to 11 ps, with setup pessimistic (listed below) and hold
+optimistic by about the same amount, so the models take a longer delay
+from the pin than flat timing does. We did not trace it further. The hold
+side is optimistic by up to 9.6 ps at SS and 7.1 ps at FF, at 34 of the
+256 bits. The hold rows are not listed,
+because an optimistic model could let the top build a hold miss, so the
+read-in check fails there and signoff/pending holds the item. Until it is
+closed, the top must time ``fill_data_beat`` hold with 10 ps of margin
+over the model. ``fill_req_ready`` at SS is 5.4 ps optimistic for setup
+(model 129.5 ps, flat 134.9 ps), as at the 1.1 GHz grade, and stands in
+signoff/pending too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - figure
+     - cause
+   * - SS
+     - ``rst_core_n``
+     - setup
+     - Model -126.3 ps, flat 58.4 ps. The model times the reset pin as a
+       recovery check against the clock at the block's pin, while the
+       constraints bound it by one period without clock latency (list of
+       the release).
+   * - SS
+     - ``rst_cfg_n``
+     - setup
+     - Model -72.0 ps, flat 19.1 ps, for the same reason.
+   * - FF
+     - ``rst_core_n``
+     - setup
+     - Model -80.8 ps, flat 30.7 ps, for the same reason.
+   * - FF
+     - ``rst_cfg_n``
+     - setup
+     - Model -45.8 ps, flat 9.4 ps, for the same reason.
+   * - SS
+     - ``fill_data_beat*``
+     - setup
+     - 24 bits, 5.1 to 11.0 ps pessimistic (``fill_data_beat[165]``
+       model -41.6 ps, flat -52.7 ps), the pins across the bank row
+       above.
+   * - FF
+     - ``fill_data_beat*``
+     - setup
+     - 5 bits, 5.1 to 7.8 ps pessimistic, for the same reason.
+   * - FF
+     - ``axi_araddr*``
+     - setup
+     - 8 bits, 7.7 to 7.9 ps pessimistic (``axi_araddr[0]`` 150.1 ps
+       against 142.3 ps), through the read decode as on the compact
+       derivative; not traced further.
+   * - SS
+     - ``axi_araddr*``
+     - hold
+     - Bits 1 and 8, 6.0 and 10.1 ps pessimistic (``axi_araddr[1]`` model
+       42.7 ps, flat 32.6 ps); not traced.
+   * - FF
+     - ``axi_araddr*``
+     - hold
+     - Bit 1, 7.9 ps pessimistic; not traced.
+
+
 Hand-off views
 --------------
 
