@@ -1086,8 +1086,8 @@ bank row, across its 84 um. At those pins the models and flat timing
 differ by 5 to 11 ps, with setup pessimistic (listed below) and hold
 optimistic by about the same amount, so the models take a longer delay
 from the pin than flat timing does. We did not trace it further. The hold
-side is optimistic by up to 9.6 ps at SS and 7.1 ps at FF, at 34 of the
-256 bits. The hold rows are not listed,
+side is optimistic by up to 9.6 ps at SS at 29 of the 256 bits, and by
+up to 7.1 ps at FF at 5 of them. The hold rows are not listed,
 because an optimistic model could let the top build a hold miss, so the
 read-in check fails there and signoff/pending holds the item. Until it is
 closed, the top must time ``fill_data_beat`` hold with 10 ps of margin
