@@ -443,6 +443,91 @@ the gates that the layout keeps. What stays open is the 1.1 GHz grade's
 ``fill_req_ready`` model.
 
 
+32 KB derivative
+----------------
+
+``amravati_tex_32kb`` (``DERIVATIVE=32kb``, results and views under
+build/32kb) doubles the texel cache to 32 KB for the high-end chips, with
+eight ``fakeram_256x128`` banks, 128 lines in 4 tag banks of 8 sets and
+its own 3-bit set function, at 1.0 GHz (specification, 32 KB derivative).
+It carries release 1.4's function: the released RTL with the
+minimum-level, idle-status and cache patches, applied in that order to a
+copy under build/derivative/32kb, from whose root it is synthesized with
+the released 1.0 GHz settings and signed off. The released scripts build
+its floorplan, pins, grid, chains and clock tree by query, with the bank
+master, the orientation of the pairs, the least channel and a band under
+the row as its own settings, and the spare cells of the compact
+derivative. Its figures in the results table are from run 47 on b796fff
+(runs 42 to 47), whose final DEF (MD5
+d59b1f241105984cd3b7b3e36ba0cc05) a clean checkout built again.
+
+.. image:: ../runs/layout_32kb.png
+   :width: 400
+   :alt: layout of the 32 KB derivative, run 47
+
+What it gains: repeated 16:1 passes over a working set between 16 KB and
+32 KB keep one probe per cycle after the first pass (bench case
+``reuse``, 1.0 against 0.184 on release 1.4's 16 KB function, which
+refills every line on every pass). What it costs: 38,543.5 um2 a copy,
+52.6% more than release 1.0 (3.700 mm2 over 96 copies against 2.424), and
+74.2 mW on the sustained workload at SS (75.0 at TT, 78.3 at FF, each
+bank at 8 mW; release 1.0: 40.8, 41.5, 44.4 mW with banks at 4 mW), all
+estimates. Setup keeps +44.1 ps at SS, against +37.4 ps released, and the
+clock reaches its latest pin at 240.2 ps. Placed cells rise to 68,632,
+of them 3,977 hold cells and 1,064 spares.
+
+Known weaknesses of the derivative:
+
+- Its read-in check fails: the models read hold at 29 ``fill_data_beat``
+  bits up to 9.6 ps optimistic at SS (7.1 ps at FF at 5 of them) and
+  setup at ``fill_req_ready`` 5.4 ps optimistic at SS, both in
+  signoff/pending. The same fill pins read setup pessimistic by about as
+  much. Their wires cross the bank row from the north edge; the cause is
+  not traced further.
+- A band one tile row high sees 16 KB only (``reuse_row``, 0.188 probes
+  a cycle), as the quad's tag-bank property requires.
+- The set function gives eight sets only to runs aligned to their span.
+  No function can do so from any start at strides 2 and 4 together
+  (design review D6), so unaligned runs are bounded at 2 tiles a set
+  along x or y and 3 along a diagonal.
+- A second mutant draw (seed 2) leaves a survivor in released logic, the
+  level offset in ``tex_addr.v``, with no better test yet.
+- The cache pipeline model covers one tag bank of one set with two ways;
+  four ways, eight sets and grants with several misses are left to the
+  released model and the benches (cache models, 32 KB derivative).
+- Its models carry the released list of ports (``axi_araddr``, the
+  resets) with the same causes.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 holds the six layouts of release 1.4, byte for byte, and the
+32 KB derivative. Clean checkouts built every level from RTL at 8 threads
+(runs 48 to 51, runs, Release 1.5): the 1.0 GHz levels on 8af5dc3, the
+1.1 GHz levels on 7dd2fda, the compact derivative and its ECO on
+0872953, and the 32 KB derivative on f4792d0. The commits between them
+change the flow's global placement hook, its routed hold stage and its
+configuration only in branches that the 32 KB derivative's settings
+select, and a clean checkout of f4792d0 rebuilt all four released final
+DEFs byte for byte. The later commits change documents, the footprint
+comparison, the power target and signoff/pending.
+
+- 32 KB derivative: ``SIGNOFF PASS`` with the release bars (28 passed,
+  nothing open), every own check passed, final DEF
+  d59b1f241105984cd3b7b3e36ba0cc05 (run 47's). Its hand-off views were
+  built, and the read-in check fails at the two pending items only. The
+  comparison with release 1.0's abstract found every pin on its edge and
+  layer in its order, with the die, pin places and banks changed.
+- Every earlier level: ``SIGNOFF PASS`` with the release bars, every own
+  check passed, final DEFs as released; the read-in checks pass but for
+  the 1.1 GHz levels' ``fill_req_ready``.
+
+Closed by this release: the 32 KB derivative, signed off by the command.
+Open: the read-in checks of the 1.1 GHz levels and of the 32 KB
+derivative, in signoff/pending. The figures through the banks remain
+estimates.
+
+
 Test streams
 ------------
 
@@ -502,6 +587,17 @@ For the compact derivative, with release 1.0's views built:
 
 The first command also builds and signs off the idle-status ECO.
 
+For the 32 KB derivative, with release 1.0's views built (their paths as
+``FOOTPRINT_REFERENCE_DEF`` and ``FOOTPRINT_REFERENCE_LEF`` when they lie
+in another clone):
+
+.. code-block:: sh
+
+   make signoff DERIVATIVE=32kb SIGNOFF_ARGS=--release
+   make handoff handoff-check DERIVATIVE=32kb
+   make footprint-compare-32kb footprint-compare-32kb-self DERIVATIVE=32kb
+   make power-corners DERIVATIVE=32kb
+
 ``make signoff`` writes the sign-off runs to build/signoff/amravati_tex
 and build/signoff/amravati_tex_minlod, which the read-in checks compare
 their flat timing with.
@@ -513,7 +609,7 @@ Hand-off views
 The views land in build/handoff, and the ECO's in build/eco/handoff
 (build/1g1/handoff and build/1g1/eco/handoff for the grade,
 build/compact/handoff for the derivative, build/compact_idle/handoff for
-its idle-status ECO). The integration notes say how
+its idle-status ECO, build/32kb/handoff for the 32 KB derivative). The integration notes say how
 the top uses them.
 
 .. list-table::
@@ -542,7 +638,8 @@ Make targets
 
 Every target below takes ``SPEED_GRADE=1g1`` for the 1.1 GHz grade, and
 the layout, sign-off, check, hand-off and power targets take
-``DERIVATIVE=compact`` for the compact derivative.
+``DERIVATIVE=compact`` for the compact derivative and ``DERIVATIVE=32kb``
+for the 32 KB derivative.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +700,13 @@ the layout, sign-off, check, hand-off and power targets take
        edges, layers and order equal, die, pin and bank places listed as
        changed, and the same comparison on copies with pins swapped or
        moved, which must fail
+   * - ``make footprint-compare-32kb``,
+       ``make footprint-compare-32kb-self``
+     - the 32 KB derivative against release 1.0 in the same way, with the
+       banks' masters and orientations listed as changed
+   * - ``make bank-report DERIVATIVE=32kb``
+     - the bank clock slew and arrival and the worst read, address and
+       write paths of the banks at SS, from the saved clock tree stage
    * - ``make idle-layout``, ``make idle-signoff``, ``make idle-checks``
        (``DERIVATIVE=compact``)
      - the idle-status ECO: patched copy, the metal-only stage on the

@@ -33,7 +33,8 @@ gates. Runs 42 to 47 are of the 32 KB derivative; the pictures ending in
 ``_32kb`` are of run 47 (``make runs-picture congestion-picture
 DERIVATIVE=32kb``), and its rows of ``signoff.csv`` were written by
 ``--record`` on run 47. Runs 42 to 45 ran on the flow of 86f7a0c before
-it was committed, with the settings that their rows name.
+it was committed, with the settings that their rows name. Runs 48 to 51
+are release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +559,43 @@ it was committed, with the settings that their rows name.
      - 0
      - 22,581.3 (sign-off)
      - 22
+   * - 48
+     - release run of 1.0 GHz and its ECO, clean clone of 8af5dc3
+     - ``--release``: both levels PASS; own checks, read-in checks, footprint and arcs pass; both layouts as released
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 14,977.4; 14,989.6 (ECO, sign-off)
+     - 23
+   * - 49
+     - release run of the 1.1 GHz grade and its ECO, clean clone of 7dd2fda
+     - ``--release``: both levels PASS; own checks pass; read-in checks fail at ``fill_req_ready`` only; footprints equal; both layouts as released
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 15,113.7; 15,126.7 (ECO, sign-off)
+     - 23
+   * - 50
+     - release run of the compact derivative and its idle-status ECO, clean clone of 0872953
+     - ``--release``: both PASS; own checks pass; both layouts as released
+     - +40.4
+     - 0
+     - +10.3, +10.6 (ECO)
+     - 0
+     - 0
+     - 15,116.6; 15,116.6 (ECO, sign-off)
+     - 23
+   * - 51
+     - release run of the 32 KB derivative, clean clone of f4792d0
+     - ``--release``: PASS (28 passed); own checks pass; read-in check fails at the pending rows only; layout as run 47
+     - +44.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 22,581.3 (sign-off)
+     - 23
