@@ -501,8 +501,8 @@ Known weaknesses of the derivative:
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 holds the six layouts of release 1.4, byte for byte, and the
-32 KB derivative. Clean checkouts built every level from RTL at 8 threads
+Release 1.5 is commit f6be722. It holds the six layouts of release 1.4,
+byte for byte, and the 32 KB derivative. Clean checkouts built every level from RTL at 8 threads
 (runs 48 to 51, runs, Release 1.5): the 1.0 GHz levels on 8af5dc3, the
 1.1 GHz levels on 7dd2fda, the compact derivative and its ECO on
 0872953, and the 32 KB derivative on f4792d0. The commits between them
