@@ -258,8 +258,16 @@ needs a core of 188.240 um``).
      - 
      - 0, 0
 
+The bench of the patched copy gave ``reuse_probes_per_cycle`` 1.0 in run
+47's sign-off, with no line requested in the measured passes, and
+``reuse_row_probes_per_cycle`` 0.188. For comparison, the same cases on
+release 1.4's 16 KB function, in a copy of the bench pointed at the
+released banks, gave 0.184 and 0.187: every line was refilled on every
+pass (768 lines in 6 passes over 128 lines, and 480 over 80).
+
 Figures through the banks rest on the banks' typical-only view and are
 estimates. The pictures ending in ``_32kb`` are of run 47 (``make
 runs-picture congestion-picture DERIVATIVE=32kb``). Power per corner,
 the hand-off views and the comparison with release 1.0's abstract were
-not run.
+run on run 47's layout afterwards and again in release 1.5's run 51
+(runs, Release 1.5).
