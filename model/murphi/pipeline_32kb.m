@@ -123,7 +123,7 @@ begin
   return !stage.valid & queue_count = 0;
 end;
 
--- CHECK HELPERS
+-- CHECK FUNCTIONS
 
 -- A line between its two group writes holds its own words in group 0 only.
 function half_filled(w : Way) : boolean;
