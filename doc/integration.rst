@@ -1085,7 +1085,9 @@ The fill data pins on the north edge reach their registers below the
 bank row, across its 84 um. At those pins the models and flat timing
 differ by 5 to 11 ps, with setup pessimistic (listed below) and hold
 optimistic by about the same amount, so the models take a longer delay
-from the pin than flat timing does. We did not trace it further. The hold
+from the pin than flat timing does. The 1.1 GHz grade's
+``fill_req_ready``, also a north-edge input above the bank row, shows an
+error of the same kind. We did not trace it further. The hold
 side is optimistic by up to 9.6 ps at SS at 29 of the 256 bits, and by
 up to 7.1 ps at FF at 5 of them. The hold rows are not listed,
 because an optimistic model could let the top build a hold miss, so the
