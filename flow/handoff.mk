@@ -242,3 +242,39 @@ handoff-check-self: $(HANDOFF_CHECK_INPUTS)
 	    grep '^FAIL' $(HANDOFF_SELF_DIR)/$$case.log | head -3; \
 	  fi; \
 	done; exit $$status
+
+# PORT TRACE
+# The paths of TRACE_PORTS at both corners, as the read-in check times them:
+# through the one-instance top on the abstract and model (model_CORNER.rpt),
+# flat (flat_CORNER.rpt), and flat with each port and the clock driven by an
+# ideal ramp of the slew that the model's pin takes at the top
+# (ramp_CORNER.rpt, TRACE_RAMP_ss and TRACE_RAMP_ff as "data clock" in ps),
+# which the model's tables reproduce. It reads the read-in check's top.
+HANDOFF_TRACE_DIR := $(HANDOFF_DIR)/trace
+TRACE_PORTS ?= fill_req_ready
+TRACE_RAMP_ss ?= 35.73 17.83
+TRACE_RAMP_ff ?= 19.08 9.77
+HANDOFF_TRACE = TRACE_PORTS="$(TRACE_PORTS)" sta -no_splash -exit scripts/trace_port_model.tcl
+
+.PHONY: handoff-trace
+handoff-trace: $(HANDOFF_CHECK_INPUTS)
+	mkdir -p $(HANDOFF_TRACE_DIR)
+	@test -s $(HANDOFF_CHECK_DIR)/handoff_top_ss.v || { echo "handoff-trace: run make handoff-check first"; exit 1; }
+	status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  CORNER=$(corner) VIEW=model KIT_LEFS="$(HANDOFF_LEFS)" VIEW_LEF=$(HANDOFF_DIR)/amravati_tex.lef \
+	    KIT_LIBS="$(HANDOFF_LIBS_$(corner)) $(HANDOFF_MACRO_LIB)" VIEW_LIB=$(HANDOFF_DIR)/amravati_tex_$(corner).lib \
+	    TOP_NETLIST=$(HANDOFF_CHECK_DIR)/handoff_top_$(corner).v VIEW_SDC=$(HANDOFF_DIR)/amravati_tex_func_$(corner).sdc \
+	    TRACE_PORTS="$(TRACE_PORTS)" openroad -no_init -exit scripts/trace_port_model.tcl \
+	    > $(HANDOFF_TRACE_DIR)/model_$(corner).rpt 2>&1 || status=1;) \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  CORNER=$(corner) VIEW=flat KIT_LIBS="$(call handoff_gate_libs,$(corner))" VIEW_NETLIST=$(HANDOFF_DIR)/amravati_tex.v \
+	    VIEW_SPEF=$(HANDOFF_DIR)/amravati_tex_$(corner).spef VIEW_SDC=$(HANDOFF_DIR)/amravati_tex_func_$(corner).sdc \
+	    $(HANDOFF_TRACE) > $(HANDOFF_TRACE_DIR)/flat_$(corner).rpt 2>&1 || status=1; \
+	  CORNER=$(corner) VIEW=flat KIT_LIBS="$(call handoff_gate_libs,$(corner))" VIEW_NETLIST=$(HANDOFF_DIR)/amravati_tex.v \
+	    VIEW_SPEF=$(HANDOFF_DIR)/amravati_tex_$(corner).spef VIEW_SDC=$(HANDOFF_WORK)/func_$(corner)_views.sdc \
+	    RAMP_PS=$(word 1,$(TRACE_RAMP_$(corner))) RAMP_CLOCK_PS=$(word 2,$(TRACE_RAMP_$(corner))) \
+	    $(HANDOFF_TRACE) > $(HANDOFF_TRACE_DIR)/ramp_$(corner).rpt 2>&1 || status=1;) \
+	for report in $(HANDOFF_TRACE_DIR)/*.rpt; do \
+	  grep -q slack $$report || { echo "handoff-trace: no path in $$report"; status=1; }; done; \
+	echo "handoff-trace: reports in $(HANDOFF_TRACE_DIR)"; exit $$status
