@@ -30,6 +30,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 194.022 130.14
 export CORE_AREA = 1.08 1.08 192.942 129.06
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/scan_swap.tcl
+# The 32 KB derivative's hook also takes apart the full adders on input
+# paths, whose output-to-output arcs its timing model would miss.
+ifeq ($(FLOW_VARIANT),32kb)
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/port_adders.tcl
+endif
 
 # COMPACT DERIVATIVE OUTLINE
 # The bank row needs a core of at least 4 x (2 x 16.72 + 10) + 3 x 2.16 =
@@ -91,6 +96,19 @@ export BANK_ORIENTATION = turned
 export BANK_BAND = 10 50
 endif
 
+# 32 KB DERIVATIVE NORTH STRIP
+# The fill pins stand on the north edge above the bank row. A port net that
+# runs from such a pin over the 84 um banks to its first cell below them is
+# counted twice in the block's timing model: the top's driver sees the whole
+# wire lumped at the pin, and the model's tables add the wire's delay from the
+# pin again, so the model reads fill_data_beat up to 9.6 ps late against flat
+# timing (run 47). BANK_STRIP moves the row down by 3.24 um, which leaves four
+# rows between the north edge and the banks' halo, and the input port buffers
+# below stand there, within a few um of their pins.
+ifeq ($(FLOW_VARIANT),32kb)
+export BANK_STRIP = 3.24
+endif
+
 # TAPS AND POWER GRID
 export TAPCELL_TCL = $(DESIGN_DIR)/scripts/tapcell.tcl
 export ROW_MIN_WIDTH = 14
@@ -137,12 +155,12 @@ export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
-# INPUT PORT BUFFERS (1.1 GHz grade)
+# INPUT PORT BUFFERS (1.1 GHz grade and 32 KB derivative)
 # After the repair, an input whose loads lie more than 20 um further from its
 # pin than the nearest row gets a buffer on that row
 # (flow/scripts/port_buffers.tcl). The released 1.0 GHz layout is built
 # without them.
-ifeq ($(FLOW_VARIANT),1g1)
+ifeq ($(FLOW_VARIANT),$(filter $(FLOW_VARIANT),1g1 32kb))
 export PORT_BUFFER_REACH = 20
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 endif

@@ -8,6 +8,9 @@ FLOW_WORK := $(GRADE_BUILD)/flow/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/amravati_tex/$(FLOW_VARIANT)
 FLOW_SETTINGS := flow/config.mk flow/flow.mk constraints/func.sdc $(addprefix flow/scripts/, \
   scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+ifeq ($(DERIVATIVE),32kb)
+FLOW_SETTINGS += flow/scripts/port_adders.tcl
+endif
 PLACE_SETTINGS := flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
 ifneq ($(DERIVATIVE),)
 PLACE_SETTINGS += flow/scripts/spare_cells.tcl
