@@ -68,6 +68,7 @@ FIGURE_FILL = 3
 
 COUNT_BELOW_DEPTH = 10
 COUNT_AT_DEPTH = 11
+COUNT_ROUND_ROBIN = 13
 
 SWEEP_BEGIN = 0
 SWEEP_MARK = 1
@@ -1433,7 +1434,76 @@ def build_cache(seed):
         program.request(face_request(face, u, 0.7, (0.0, 0.06), (0.06 / 20, 0.0)), measured=True)
     program.drain()
     program.emit(OP_FIGURE, [FIGURE_FILL])
+
+    set_sections(program, state)
     return program
+
+
+# REFERENCE COUNTS AND ROUND ROBIN
+# Each set is checked from an invalidated cache with nothing in flight. Every
+# way is counted up to the queue depth by probes held behind their own fill,
+# and a count that skips a value on the way leaves its way referenced, which
+# the held set then shows as one line fewer. For the pointer, four fresh lines
+# of a drained set take the ways from the pointer on, so the pointer is left
+# at the first of them whatever it was before. A miss then passes over the
+# held ones among the first k lines and must replace line k.
+def set_sections(program, state, banks=4, sets=4, ways=4):
+    rng = program.rng
+    depth = queue_depth()
+    size = 1 << state.size_log2
+
+    def footprint(face, tile):
+        return face_request(face, (8 * tile[0] + 4) / size, (8 * tile[1] + 4) / size)
+
+    for bank, set_index in [(b, t) for b in range(banks) for t in range(sets)]:
+        face = rng.randrange(6)
+        tiles = tiles_in_set(state, face, bank, set_index, 2 * ways + 1)
+        assert len(tiles) == 2 * ways + 1
+        lines = [footprint(face, tile) for tile in tiles[:2 * ways]]
+        miss = footprint(face, tiles[2 * ways])
+        blocker = footprint(face, tiles_in_set(state, face, (bank + 1) % banks, set_index, 1)[0])
+        program.note(20 + sets * bank + set_index,
+                     "reference counts to %d and round robin in tag bank %d set %d" % (depth, bank, set_index))
+
+        program.invalidate()
+        for words in lines[:ways]:
+            program.emit(OP_FILL_HOLD, [1])
+            for repeat in range(depth):
+                program.request(words)
+            program.emit(OP_FILL_COUNT, [1, COUNT_ROUND_ROBIN, 1])
+            program.emit(OP_FILL_HOLD, [0])
+            program.drain()
+        program.invalidate()
+        program.emit(OP_FILL_HOLD, [1])
+        for words in lines:
+            program.request(words)
+        program.emit(OP_FILL_COUNT, [ways, 8, ways])
+        program.emit(OP_FILL_HOLD, [0])
+        program.drain()
+
+        # The blocker's fill is held, so the hits behind it keep their ways
+        # referenced while the miss is granted.
+        for held in range(ways):
+            program.invalidate()
+            for words in lines[:ways]:
+                program.request(words)
+            program.drain()
+            program.emit(OP_FILL_HOLD, [1])
+            program.request(blocker)
+            for words in lines[:held]:
+                program.request(words)
+            program.request(miss)
+            program.emit(OP_FILL_COUNT, [2, COUNT_ROUND_ROBIN, 2])
+            program.emit(OP_FILL_HOLD, [0])
+            program.drain()
+            program.emit(OP_FILL_HOLD, [1])
+            for words in lines[:held] + lines[held + 1:ways] + [miss]:
+                program.request(words)
+            program.emit(OP_FILL_COUNT, [0, COUNT_ROUND_ROBIN, 0])
+            program.request(lines[held])
+            program.emit(OP_FILL_COUNT, [1, COUNT_ROUND_ROBIN, 1])
+            program.emit(OP_FILL_HOLD, [0])
+            program.drain()
 
 
 BUILDERS = {
