@@ -491,7 +491,8 @@ Known weaknesses of the derivative:
   (design review D6), so unaligned runs are bounded at 2 tiles a set
   along x or y and 3 along a diagonal.
 - A second mutant draw (seed 2) leaves a survivor in released logic, the
-  level offset in ``tex_addr.v``, with no better test yet.
+  level offset in ``tex_addr.v``. It is equivalent at the ports, because
+  ``SIZE_LOG2`` never exceeds 12 (verification notes, Mutants).
 - The cache pipeline model covers one tag bank of one set with two ways;
   four ways, eight sets and grants with several misses are left to the
   released model and the benches (cache models, 32 KB derivative).

@@ -239,6 +239,45 @@ missed the increment of a lone hit wraps at the read and keeps its way
 referenced. In a copy of the RTL with that fault in one way, the held
 check counted 3 lines.
 
+Counts and round robin in every set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=cache`` ends with a section that visits each of the 16 sets in
+turn, each time from an invalidated cache with nothing in flight. With D
+the queue depth:
+
+- With the fills held, D footprints on one new line of the set take its
+  way's count from 1 to D, and exactly 1 line is requested. This is done
+  for four new lines, one in each way.
+- Eight new lines of the set with the fills held then request exactly 4,
+  as in the fully referenced set. A count that skipped a value on the way
+  up or down keeps its way referenced, and only 3 lines are requested.
+- Four new lines L0 to L3 are filled and drained. They take the ways from
+  the set's pointer on, so the pointer is left at the way of L0 whatever
+  it was before. With the fills held, a footprint on a new line of another
+  tag bank is followed by hits on the first k of L0 to L3 and a miss on a
+  new line E, for k from 0 to 3, and exactly 2 lines are requested. The
+  hits wait behind the other bank's fill and keep their ways referenced,
+  so E must replace Lk. Once the fills are released, the other three lines
+  of L0 to L3 and E must hit (0 lines requested) and Lk must miss (1
+  line).
+
+The ports do not show which way holds a line, so the pointer is checked
+by the line that the miss replaces. The ``NOTE`` lines call these counts
+``round_robin_lines``. We saw the section fail on two copies of the RTL,
+each with one survivor of the second mutant draw applied by hand (see
+Mutants):
+
+- the pointer of tag bank 2, set 0 moved to the way before the allocated
+  one instead of the way after it, in section 28 (``round_robin_lines: 1
+  lines requested before the first fill returned, expected at most 0``);
+- the count of way 2 in tag bank 1, set 0 stepping up by 2 from every odd
+  value, in section 24 (``full_set_lines_in_flight: 3 lines requested
+  before the first fill returned, expected at least 4``).
+
+Both copies passed every run with the case file as it was before the
+section.
+
 Minimum level
 ~~~~~~~~~~~~~
 
@@ -479,12 +518,19 @@ signoff/amravati_tex.toml --only design,bench,coverage,mutants -j 2``).
        diagonal) with fills held back, the miss stall below and at the
        queue depth, lines hit alone and then a fully referenced set in
        every tag bank and set, probes of four misses against nearly full
-       fill FIFOs, and back-to-back multi-line fills under hits.
+       fill FIFOs, and back-to-back multi-line fills under hits. Then, in
+       every set, each way counted to the queue depth and the round robin
+       past 0 to 3 held ways.
      - pass
      - 0.36
 
 The runs take about 6 s together on the RTL. They give the same verdicts
 in the simulator (the ``SIMULATE`` command of the tools' make include).
+The times and the result of run 12 were taken before the set section of
+``test=cache`` was added. With it, on commit 067f448 of this work, the
+twelve runs passed with 2.3 s of simulation, 0.59 s of it in
+``test=cache`` (``signoff run signoff/amravati_tex.toml --only
+lock,design,bench -j 4``), and they passed in the simulator too.
 
 Gate level
 ~~~~~~~~~~
@@ -671,6 +717,16 @@ On the RTL with ``MIN_LOD``, with ``test=minlod`` run in place of
 of 600 branches. The line and branches not reached are the edge table's
 default and two of the three arms of the way search.
 
+With the set section of ``test=cache`` (Counts and round robin in every
+set), on commit 067f448 of this work, the check passed with 1054 of 1055
+lines and 589 of 590 branches, and on the patched copy with ``MIN_LOD``
+with 1064 of 1065 lines and 599 of 600 branches (``signoff run
+signoff/amravati_tex.toml --only coverage -j 4``, and
+``amravati_tex_minlod.toml`` from the copy's root). The miss past three
+held ways reaches the remaining arms of the way search, so the edge
+table's default is the only line and branch left. On commit aac4826 the
+same commands gave the figures above.
+
 
 Mutants
 -------
@@ -697,9 +753,10 @@ the changed logic, and the three survivors are the three equivalent ones
 below. A second draw (``--seed 2``) put one mutant into the change, the
 ``execute`` term of ``MIN_LOD``'s write enable inverted, and
 ``test=minlod`` caught it. That draw passed with 28 of 30 and 19 of 20.
-Its three survivors lie in the address unit's level base and in the tags'
-round-robin pointer and reference counts, outside the change, and were
-not looked into.
+Its three survivors lie outside the change, in the address unit's level
+base and in the tags' round-robin pointer and reference counts. They are
+the three that the same draw leaves on the released RTL, answered under
+Second draw below.
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +822,102 @@ not looked into.
        or while a footprint walks. So entry 1 is written after reset
        before anything that reaches an output reads it. At the first
        reset edge both designs read its old value.
+
+Second draw
+~~~~~~~~~~~
+
+On commit aac4826, before the set section of ``test=cache``, the second
+draw (``signoff run signoff/amravati_tex.toml --only mutants --seed 2 -j
+4``) passed with 28 of 30 mutants over all modules caught and 19 of 20 in
+control logic. The patched copy of the minimum-level ECO
+(``amravati_tex_minlod.toml``, run from the copy's root) gave the same
+figures and the same three survivors. Two of them are caught by the set
+section (Counts and round robin in every set), and the third is
+equivalent at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - outcome
+   * - ``tex_addr`` line 46: bit 2 of ``side_log2`` (the core's copy of
+       ``SIZE_LOG2``) stuck at 0 in ``{28'd0, side_log2} - k`` of
+       ``level_offset``, in the term for k = 9
+     - Equivalent. With s = ``SIZE_LOG2``, the term for k adds
+       4^(s - k - 3) lines where that exponent is 0 or more, and 1 line
+       otherwise, for every k below the level. The term for k = 9 counts
+       only at levels 10 and above and adds 4^max(s - 12, 0) lines. With
+       bit 2 cleared, s - 12 stays at or below 0 for every s up to 12
+       (12 becomes 8, 4 to 7 become 0 to 3), so the term stays 1 line.
+       We evaluated ``level_offset`` and the mutated function in the
+       simulator for all 256 pairs of a 4-bit s and level. They differ at
+       18 pairs, each with s from 13 to 15 and a level of 10 or more. For
+       every s up to 12 they agree at every level, and for every level up
+       to s they equal the specification's ``LO(L)``. s never exceeds 12:
+       the slave clamps every write above 12 to 12 and resets to 0, and
+       the core's copy loads only the slave's value, or 0 at reset. The
+       sign-off's proof, which starts from zeros, found no difference
+       within its frame limit and left the mutant undecided.
+   * - ``tex_tags`` line 424: bit 1 of ``alloc_way[BANK] + 2'd1``
+       inverted in the pointer of tag bank 2, set 0 (``g_set[8]``)
+     - Caught by ``test=cache``, section 28. The pointer moves to the way
+       before the allocated one. While every way of the set is free, both
+       designs replace its lines in the order in which they were
+       allocated, because the mutant's pointer only runs the other way
+       round. When the search passes over one or two held ways, the
+       mutant replaces another line than the round robin, and that line
+       misses at the check.
+   * - ``tex_tags`` line 389: bit 0 of ``count_up`` stuck at 1 in way 2 of
+       tag bank 1, set 0 (``g_count[4].g_way[2]``)
+     - Caught by ``test=cache``, section 24. A hit on the line while the
+       count is odd adds 2 instead of 1, so the count stays above 0 once
+       every probe has been read. The way is never free again, and the
+       held set requests 3 lines.
+
+The two caught mutants were applied by hand to copies of the RTL. With
+the case files before the set section every run passed, and with the new
+``cache.hex`` only ``test=cache`` failed, as listed under Counts and round
+robin in every set.
+
+On commit 067f448 of this work, with the set section, both draws gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 14 32
+
+   * - level
+     - draw
+     - all modules
+     - control logic
+     - survivors
+   * - main
+     - default
+     - 29 of 30 (2 others proved equivalent)
+     - 18 of 20
+     - the three equivalent ones above (``settle``, the crossbar's data
+       gate, walker FIFO entry 1)
+   * - main
+     - ``--seed 2``
+     - 29 of 30
+     - 20 of 20
+     - the level offset, equivalent
+   * - minimum-level ECO
+     - default
+     - 29 of 30 (1 other proved equivalent)
+     - 18 of 20
+     - the same three as the main level's default draw
+   * - minimum-level ECO
+     - ``--seed 2``
+     - 29 of 30
+     - 20 of 20
+     - the level offset, equivalent
+
+The main level was run with ``signoff run signoff/amravati_tex.toml
+--only mutants -j 4``, with and without ``--seed 2``, and the ECO with
+``amravati_tex_minlod.toml`` from its patched copy. The default draw gives
+the figures of run 12 again, and no survivor of either draw has a case
+left to add.
 
 Not covered
 -----------
@@ -1192,5 +1345,12 @@ are release 1.3's, as listed under Idle-status ECO. A second draw (seed
 2) left two survivors in the round-robin pointers of one set, which only
 change which free line is replaced. The pointer check of ``test=groups``
 was added for them and catches both. That draw leaves one survivor in
-released logic, the level offset in ``tex_addr.v`` line 47, which has no
-better test yet.
+released logic, the level offset in ``tex_addr.v`` (line 47 of the
+derivative's copy). It is the survivor of the same draw on the main
+level, which is equivalent at the ports (Mutants, Second draw).
+
+On commit 067f448 of this work the set section of ``test=cache`` runs
+over the derivative's 32 sets. The twelve runs passed with 4.6 s of
+simulation, coverage stayed at 1074 of 1075 lines and 603 of 604
+branches, and the second draw passed with 29 of 30 over all modules and
+20 of 20 in control logic, the level offset its only survivor.
