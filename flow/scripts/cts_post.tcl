@@ -39,9 +39,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set register_leaves $leaves
 
-# With a strip of rows above the bank row (BANK_STRIP), the buffer stands
-# in the strip over the clock pin, which lies at the top of the bank's edge.
-set above [expr {[info exists ::env(BANK_STRIP)] && $::env(BANK_STRIP) > 0}]
+# With a strip of rows above the bank row (BANK_STRIP), a clock pin at the
+# top of the bank's edge gets its buffer in the strip over it. A pin at the
+# bottom, as on turned pairs, keeps it below the bank.
+set strip [expr {[info exists ::env(BANK_STRIP)] && $::env(BANK_STRIP) > 0}]
 
 set index 0
 foreach bank $::bank_clock_pins {
@@ -70,7 +71,8 @@ foreach bank $::bank_clock_pins {
     set source [[$parent findITerm A] getNet]
   }
 
-  if {$above} {
+  set bank_box [$inst getBBox]
+  if {$strip && $y > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
     set clock_buffer_y [expr {[[$inst getBBox] yMax] + 3 * $dbu}]
   } else {
     set clock_buffer_y [expr {[[$inst getBBox] yMin] - 3 * $dbu}]
