@@ -115,10 +115,11 @@ proc spare_group {block rows bounds group kinds x y fanout} {
     incr total [[$inst getMaster] getWidth]
   }
   set row_height [[[lindex $order 0] getMaster] getHeight]
+  lassign $bounds rows_left rows_bottom rows_right rows_top
   set row_count [expr {max(1, round(sqrt(2.0 * $total / $row_height)))}]
+  set row_count [expr {max(1, min($row_count, int(($rows_top - $rows_bottom) / $row_height)))}]
   set span [expr {2.0 * $total / $row_count}]
   set height [expr {$row_count * $row_height}]
-  lassign $bounds rows_left rows_bottom rows_right rows_top
   set left [expr {max($rows_left, min($x - $span / 2, $rows_right - $span))}]
   set cursor $left
   set line_y [expr {max($rows_bottom, min($y - $height / 2, $rows_top - $height))}]
@@ -154,11 +155,34 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # ROWS
+# The grid covers the rows under the bank row. Rows above it, a strip under
+# the north edge, get a line of groups of their own.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set bank_top ""
+if {[llength $bank_boxes]} {
+  set bank_top [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 3}]]
+}
 set rows {}
+set strip_rows {}
 set edges {}
+set strip_edges {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getSiteCount] [$row getOrient]]
+  set entry [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getSiteCount] [$row getOrient]]
+  if {$bank_top ne "" && [$box yMin] >= $bank_top} {
+    lappend strip_rows $entry
+    foreach edge {xMin yMin xMax yMax} {
+      dict lappend strip_edges $edge [$box $edge]
+    }
+    continue
+  }
+  lappend rows $entry
   foreach edge {xMin yMin xMax yMax} {
     dict lappend edges $edge [$box $edge]
   }
@@ -186,13 +210,6 @@ set fanout 16
 # A grid point over a bank gets no group, since the nearest rows lie at the
 # bank's edge, where the groups around it reach already. Only a core whose
 # rows pass beside the bank row has such points.
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
 set spare_groups {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set line 0} {$line < $lines} {incr line} {
@@ -206,6 +223,20 @@ for {set column 0} {$column < $columns} {incr column} {
     if {$over_bank} continue
     set group grid_${column}_$line
     dict set spare_groups $group [spare_group $block $rows $bounds $group $spare_grid_cells $x $y $fanout]
+  }
+}
+
+# The strip's line, one group at each column of the grid, named as the
+# grid's next line.
+if {[llength $strip_rows]} {
+  set strip_bounds [list [tcl::mathfunc::min {*}[dict get $strip_edges xMin]] \
+    [tcl::mathfunc::min {*}[dict get $strip_edges yMin]] [tcl::mathfunc::max {*}[dict get $strip_edges xMax]] \
+    [tcl::mathfunc::max {*}[dict get $strip_edges yMax]]]
+  set y [expr {([lindex $strip_bounds 1] + [lindex $strip_bounds 3]) / 2.0}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$rows_left + ($column + 0.5) * $step_x}]
+    set group grid_${column}_$lines
+    dict set spare_groups $group [spare_group $block $strip_rows $strip_bounds $group $spare_grid_cells $x $y $fanout]
   }
 }
 
