@@ -18,7 +18,7 @@ BANK_MW_32kb := 8.0
 BANK_MW := $(BANK_MW_$(LEVEL_KEY))
 INSTANCES := 96
 
-.PHONY: power-activity power-corners
+.PHONY: power-activity power-corners power-breakdown
 
 # The 32 KB derivative's bench and bank model are those of its patched
 # copy, so its activity is simulated from the copy's root.
@@ -56,4 +56,23 @@ power-corners: power-activity
 	} > $(POWER_DIR)/power_corners.rpt; \
 	cat $(POWER_DIR)/power_corners.rpt; \
 	echo "power: $(POWER_CORNERS) in $$(( $$(date +%s) - start )) s, report $(POWER_DIR)/power_corners.rpt"; \
+	exit $$status
+
+# POWER BREAKDOWN
+# Power at SS by clock tree, registers, logic and banks, leakage by
+# threshold voltage, and power by unit, from the same activity. The report
+# fails unless its rows add up to the corner's total.
+BREAKDOWN_CORNER := SS
+BREAKDOWN_REPORT := $(POWER_DIR)/breakdown_$(BREAKDOWN_CORNER).rpt
+
+power-breakdown: power-activity
+	@for file in $(FINAL_DEF) $(FINAL_SPEF) $(POWER_VCD); do \
+	  test -s "$$file" || { echo "power: FAIL, no input file '$$file'"; exit 1; }; done
+	@CORNER=$(BREAKDOWN_CORNER) LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) MODE_SDC=constraints/func.sdc \
+	  VCD=$(POWER_VCD) VCD_SCOPE=$(POWER_SCOPE) BANK_MW=$(BANK_MW) REPORT=$(BREAKDOWN_REPORT) \
+	  openroad -threads 1 -exit -no_init scripts/power_breakdown.tcl > $(POWER_DIR)/breakdown_$(BREAKDOWN_CORNER).log 2>&1; \
+	status=$$?; \
+	if [ -s $(BREAKDOWN_REPORT) ]; then cat $(BREAKDOWN_REPORT); else tail -5 $(POWER_DIR)/breakdown_$(BREAKDOWN_CORNER).log; fi; \
+	tail -n 1 $(BREAKDOWN_REPORT) 2>/dev/null | grep -q '^PASS' || status=1; \
+	echo "power: breakdown at $(BREAKDOWN_CORNER) exit $$status, report $(BREAKDOWN_REPORT)"; \
 	exit $$status
