@@ -121,11 +121,22 @@ foreach inst $cells {
 # alone, with its state-dependent tables weighted as in the workload. The
 # register part is the first report less this one.
 set quiet {}
+set clock_rates {}
 foreach inst $registers {
   foreach pin [get_pins -of_objects $inst] {
     if {![get_property $pin is_register_clock]} {
       lappend quiet $pin [lindex [get_property $pin activity] 1]
+    } else {
+      lappend clock_rates [expr {[lindex [get_property $pin activity] 0] * 1e-9}]
     }
+  }
+}
+set top_rate [tcl::mathfunc::max {*}$clock_rates]
+set mean_rate [expr {[tcl::mathop::+ {*}$clock_rates] / [llength $clock_rates]}]
+set at_top_rate 0
+foreach rate $clock_rates {
+  if {$rate >= 0.99 * $top_rate} {
+    incr at_top_rate
   }
 }
 foreach {pin duty} $quiet {
@@ -204,6 +215,9 @@ foreach name [array names cell_group] {
     set row unassigned
   }
   add by_unit $row 1 $internal $switching $leakage
+  if {[info exists cell_threshold($name)] && $cell_threshold($name) eq "SLVT"} {
+    add slvt_rows $row 1 0.0 0.0 0.0
+  }
   if {[info exists class($name)] && $class($name) eq $row} {
     add named_rows $row 1 0.0 0.0 0.0
   }
@@ -297,6 +311,9 @@ lset clock_tree 0 [expr {[lindex $rows(clock_buffers) 0] + [lindex $rows(clock_g
 print_row $report "clock tree" $clock_tree
 puts $report "The register clock pins are the registers' internal power with every other pin held at its"
 puts $report "duty without toggles. The registers' own part is the rest of their power."
+puts $report [format "Register clock pins toggle %.3f times a ns on average, and %d of %d at the top rate" \
+  $mean_rate $at_top_rate [llength $clock_rates]]
+puts $report [format "of %.3f times a ns." $top_rate]
 puts $report ""
 
 puts $report [format "%-34s %7s %9s %7s %9s %9s" "LEAKAGE BY THRESHOLD" "LVT" "" "SLVT" "" total]
@@ -340,7 +357,8 @@ if {[info exists rows(physical)]} {
 }
 puts $report ""
 
-puts $report [format "%-34s %7s %9s %9s %9s %9s %7s" UNIT cells internal switching leakage total share]
+set unit_heading "%-34s %7s %6s %9s %9s %9s %9s %7s"
+puts $report [format $unit_heading UNIT cells SLVT internal switching leakage total share]
 set unit_labels {
   setup         "setup (u_setup)"
   walker        "walker (u_walker)"
@@ -368,15 +386,19 @@ dict for {row label} $unit_labels {
     }
     fail "no cells in the unit row $label"
   }
-  print_row $report $label $by_unit($row)
+  lassign $by_unit($row) cells_in_row internal switching leakage
+  set slvt_cells_in_row [expr {[info exists slvt_rows($row)] ? [lindex $slvt_rows($row) 0] : 0}]
+  puts $report [format "%-34s %7d %6d %9.3f %9.3f %9.3f %9.3f %6.1f%%" $label $cells_in_row $slvt_cells_in_row \
+    [milliwatts $internal] [milliwatts $switching] [milliwatts $leakage] [row_total $by_unit($row)] \
+    [expr {100.0 * [row_total $by_unit($row)] / $counted_total}]]
   set unit_sum [expr {$unit_sum + [row_total $by_unit($row)]}]
   incr unit_cells [lindex $by_unit($row) 0]
 }
-puts $report [format "%-34s %7d %9s %9s %9s %9.3f %6.1f%%" [format "bank macros, counted at %.1f mW" $bank_mw] \
-  [llength $banks] - - - $banks_counted [expr {100.0 * $banks_counted / $counted_total}]]
+puts $report [format "%-34s %7d %6s %9s %9s %9s %9.3f %6.1f%%" [format "bank macros, counted at %.1f mW" $bank_mw] \
+  [llength $banks] - - - - $banks_counted [expr {100.0 * $banks_counted / $counted_total}]]
 set unit_sum [expr {$unit_sum + $banks_counted}]
 incr unit_cells [llength $banks]
-puts $report [format "%-34s %7d %9s %9s %9s %9.3f %6.1f%%" "total" $unit_cells "" "" "" $unit_sum \
+puts $report [format "%-34s %7d %6d %9s %9s %9s %9.3f %6.1f%%" "total" $unit_cells $slvt_cells "" "" "" $unit_sum \
   [expr {100.0 * $unit_sum / $counted_total}]]
 set named_cells 0
 foreach row [array names named_rows] {
