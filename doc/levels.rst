@@ -685,6 +685,10 @@ for the 32 KB derivative.
    * - ``make power-corners``
      - the block's power on the sustained workload at SS, TT and FF, from
        a simulation of the routed netlist
+   * - ``make power-breakdown``
+     - the power at SS from the same simulation, by clock tree, registers,
+       logic and banks, leakage by threshold voltage and cell group, and
+       power by unit; it fails unless its rows add up to the corner's total
    * - ``make footprint-check``, ``make footprint-check-self``
      - the 1.1 GHz grade's final DEF and abstract against 1.0's (die,
        pins, banks, supply pins, obstructions), and the same check on a
