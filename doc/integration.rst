@@ -457,17 +457,25 @@ outside the tolerance that is not in this list fails the check.
 ``fill_req_ready`` at SS lies outside the tolerance and is not in the
 list, so the grade's read-in check fails there. It is an open item of the
 grade and of its ECO level (signoff/pending). The model reads setup
-129.5 ps against 136.1 ps flat, 6.6 ps optimistic. The pin lies over the
-banks, and the nearest row is 45 um below it, so the port net cannot be
-shortened. Of the difference, 2.9 ps is the port's own delay, which the
-model takes with the net's capacitance at the pin (14.3 ps against
-17.2 ps flat), and the rest lies in the model's setup table. A buffer in
-place of the two inverters that drive the net left it at 6.7 ps, and the
-fill data pins over the banks stay within 2 ps, so the rest is not
-explained. At the grade's budget of 455 ps the port keeps 80.1 ps of setup
-slack in flat timing at SS, and at FF the model is within 1.6 ps. The top
-should time this port from the netlist and SPEF, or keep 7 ps of margin on
-it when it reads the model.
+129.5 ps against 136.1 ps flat, 6.6 ps optimistic. The port trace
+(runs 53 to 57: the port's path through the model, flat, and flat from
+the model's own pin slews, ``make handoff-trace``) found the cause inside
+the block. The path runs through four
+of the kit's full adders in the request queue's count, and at each one
+through the arc from its ``CON`` output to its ``SN`` output. Flat timing
+follows that arc, but the model writer drops arcs that start at an
+output, so its setup table is 6.9 ps short of flat timing from the same
+pin slews, and with that arc turned off in flat timing the two agree
+within 1 ps. The port's wire adds nothing: the model's driver into the
+lumped net (14.3 ps) and its table's wire from the pin together equal the
+driver into the routed net in flat timing (17.2 ps). The fix is the one
+that closed the same port on the 32 KB derivative: the full adders
+between the input ports and their first registers taken apart into gates
+whose arcs all start at inputs. The grade's layout stays as released, so
+the item stays open. At the grade's budget of 455 ps the port keeps 80.1
+ps of setup slack in flat timing at SS, and at FF the model is within 1.6
+ps. The top should time this port from the netlist and SPEF, or keep 7 ps
+of margin on it when it reads the model.
 
 At the grade, an input whose loads lie more than 20 um further from its
 pin than the nearest row has a buffer on that row (``req_valid``,
@@ -1075,27 +1083,28 @@ open as on the compact derivative.
 Ports outside the models' tolerance, 32 KB derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make handoff-check DERIVATIVE=32kb`` on run 47's views, against
-its sign-off figures. Flat timing equals the sign-off's within 0.6 ps in
-both modes at SS and FF. The reset pins stand as in the release's list,
-for the same reason. The other rows are pessimistic: the model asks for
-more setup or hold than flat timing needs.
+From ``make handoff-check DERIVATIVE=32kb`` on run 57's views, against
+its sign-off figures. Flat timing equals the sign-off's within 0.3 ps in
+both modes at SS and FF. The reset pins stand as in the release's list, for
+the same reason. Every other row is pessimistic: the model asks for more
+setup or hold than flat timing needs.
 
-The fill data pins on the north edge reach their registers below the
-bank row, across its 84 um. At those pins the models and flat timing
-differ by 5 to 11 ps, with setup pessimistic (listed below) and hold
-optimistic by about the same amount, so the models take a longer delay
-from the pin than flat timing does. The 1.1 GHz grade's
-``fill_req_ready``, also a north-edge input above the bank row, shows an
-error of the same kind. We did not trace it further. The hold
-side is optimistic by up to 9.6 ps at SS at 29 of the 256 bits, and by
-up to 7.1 ps at FF at 5 of them. The hold rows are not listed,
-because an optimistic model could let the top build a hold miss, so the
-read-in check fails there and signoff/pending holds the item. Until it is
-closed, the top must time ``fill_data_beat`` hold with 10 ps of margin
-over the model. ``fill_req_ready`` at SS is 5.4 ps optimistic for setup
-(model 129.5 ps, flat 134.9 ps), as at the 1.1 GHz grade, and stands in
-signoff/pending too.
+Release 1.5's layout (run 47) had its fill pin models off in two ways,
+which the port trace of runs 53 to 57 separated. First, the fill data
+pins on the north edge reached their first cells below the 84 um bank
+row, and the model counts such a port wire twice: the top's driver sees
+the whole wire lumped at the pin (27.1 ps into 23.3 fF for
+``fill_data_beat[165]`` at SS), and the model's tables add the wire's
+delay from the pin again (15.8 ps), where flat timing gives the driver and
+wire together 35.3 ps. Hold read up to 9.6 ps optimistic at SS and 7.1
+ps at FF. Second, ``fill_req_ready``'s path runs through full adders,
+whose arcs from one output to the other the model writer drops (5.4 ps
+optimistic setup at SS). Since release 1.6 the input port buffers stand
+in a strip of rows between the north edge and the bank row, within a few
+um of their pins, and the full adders between the input ports and their
+first registers are taken apart. Every fill pin's model is now within 0.4
+ps of flat timing at both corners, and no port's model is optimistic
+beyond the tolerance, so the top needs no margin of its own at these pins.
 
 .. list-table::
    :header-rows: 1
@@ -1107,48 +1116,42 @@ signoff/pending too.
    * - SS
      - ``rst_core_n``
      - setup
-     - Model -126.3 ps, flat 58.4 ps. The model times the reset pin as a
+     - Model -140.6 ps, flat 49.4 ps. The model times the reset pin as a
        recovery check against the clock at the block's pin, while the
        constraints bound it by one period without clock latency (list of
        the release).
    * - SS
      - ``rst_cfg_n``
      - setup
-     - Model -72.0 ps, flat 19.1 ps, for the same reason.
+     - Model -73.6 ps, flat 19.2 ps, for the same reason.
    * - FF
      - ``rst_core_n``
      - setup
-     - Model -80.8 ps, flat 30.7 ps, for the same reason.
+     - Model -89.2 ps, flat 26.3 ps, for the same reason.
    * - FF
      - ``rst_cfg_n``
      - setup
-     - Model -45.8 ps, flat 9.4 ps, for the same reason.
+     - Model -46.7 ps, flat 9.5 ps, for the same reason.
    * - SS
-     - ``fill_data_beat*``
-     - setup
-     - 24 bits, 5.1 to 11.0 ps pessimistic (``fill_data_beat[165]``
-       model -41.6 ps, flat -52.7 ps), the pins across the bank row
-       above.
-   * - FF
-     - ``fill_data_beat*``
-     - setup
-     - 5 bits, 5.1 to 7.8 ps pessimistic, for the same reason.
-   * - FF
      - ``axi_araddr*``
      - setup
-     - 8 bits, 7.7 to 7.9 ps pessimistic (``axi_araddr[0]`` 150.1 ps
-       against 142.3 ps), through the read decode as on the compact
+     - 9 bits, 9.5 to 10.3 ps pessimistic (``axi_araddr[0]`` 256.7 ps
+       against 246.3 ps), through the read decode as on the compact
        derivative; not traced further.
+   * - FF
+     - ``axi_araddr*``
+     - setup
+     - 8 of them, 7.6 to 7.7 ps pessimistic (``axi_araddr[0]`` 152.0 ps
+       against 144.3 ps).
    * - SS
      - ``axi_araddr*``
      - hold
-     - Bits 1 and 8, 6.0 and 10.1 ps pessimistic (``axi_araddr[1]`` model
-       42.7 ps, flat 32.6 ps); not traced.
+     - Bit 1, 9.1 ps pessimistic (model 55.1 ps, flat 46.0 ps); not
+       traced.
    * - FF
      - ``axi_araddr*``
      - hold
-     - Bit 1, 7.9 ps pessimistic; not traced.
-
+     - Bit 1, 8.6 ps pessimistic; not traced.
 
 Hand-off views
 --------------

@@ -29,12 +29,13 @@ run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
 ``signoff.csv`` were written by ``--record`` on run 36. Runs 37 to 39 are
 release 1.4's, on a new machine, and runs 40 and 41 sign off the
 minimum-level ECO levels against a reference that keeps the released
-gates. Runs 42 to 47 are of the 32 KB derivative; the pictures ending in
-``_32kb`` are of run 47 (``make runs-picture congestion-picture
-DERIVATIVE=32kb``), and its rows of ``signoff.csv`` were written by
-``--record`` on run 47. Runs 42 to 45 ran on the flow of 86f7a0c before
+gates. Runs 42 to 47 are of the 32 KB derivative. Runs 42 to 45 ran on the flow of 86f7a0c before
 it was committed, with the settings that their rows name. Runs 48 to 51
-are release 1.5's.
+are release 1.5's. Run 52 breaks release 1.0's power down and has a record
+only. Runs 53 to 57 lay the 32 KB derivative out again for its fill pin
+models; the pictures ending in ``_32kb`` are of run 57 (``make runs-picture
+congestion-picture DERIVATIVE=32kb``), and its rows of ``signoff.csv``
+were written by ``--record`` on run 57.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +600,53 @@ are release 1.5's.
      - 0
      - 22,581.3 (sign-off)
      - 23
+   * - 53
+     - 32 KB derivative: north strip of 3.24 um left open, input port buffers, full adders on input paths taken apart
+     - global routing
+     - +27.95
+     - 0
+     - +10.03
+     - 10 edges over with free tracks
+     - 
+     - 
+     - 25
+   * - 54
+     - as run 53, the strip held at zero density through global placement
+     - global routing
+     - +26.97
+     - 0
+     - +10.01
+     - 3 edges over with free tracks
+     - 
+     - 
+     - 25
+   * - 55
+     - as run 54, e4645a4
+     - sign-off PASS; clock tree check fails (skew 80.6 ps, bank clock buffers in the strip)
+     - +32.5 (flow)
+     - 0
+     - +11.6 (flow)
+     - 
+     - 0
+     - 
+     - 25
+   * - 56
+     - bank clock buffers below the turned pairs, 5fba27f
+     - sign-off PASS; spare cell check fails (reach 28.85 um in the strip)
+     - +31.8 (flow)
+     - 0
+     - +11.7 (flow)
+     - 
+     - 0
+     - 
+     - 25
+   * - 57
+     - spare grid under the row and a line of groups in the strip, 4dc95f8
+     - ``--record``: PASS; own checks and read-in check pass
+     - +31.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 22,642.1 (sign-off)
+     - 25

@@ -287,6 +287,9 @@ foreach {group cells} $spare_groups {
 puts [format "spare grid: %d groups of %d cells, %d x %d at %.1f x %.1f um" \
   [dict size [dict filter $spare_groups key grid_*]] [llength [dict get $spare_groups grid_0_0]] $columns $lines \
   [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
+if {[llength $strip_rows]} {
+  puts "spare grid: the line of $columns groups at the grid's line $lines stands in the strip above the bank row"
+}
 foreach kind [lsort [dict keys $kinds]] {
   puts [format "spare %-12s %4d" $kind [dict get $kinds $kind]]
 }
