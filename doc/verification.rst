@@ -527,7 +527,7 @@ signoff/amravati_tex.toml --only design,bench,coverage,mutants -j 2``).
 The runs take about 6 s together on the RTL. They give the same verdicts
 in the simulator (the ``SIMULATE`` command of the tools' make include).
 The times and the result of run 12 were taken before the set section of
-``test=cache`` was added. With it, on commit 067f448 of this work, the
+``test=cache`` was added. With it, on commit 3a65fa5, the
 twelve runs passed with 2.3 s of simulation, 0.59 s of it in
 ``test=cache`` (``signoff run signoff/amravati_tex.toml --only
 lock,design,bench -j 4``), and they passed in the simulator too.
@@ -718,7 +718,7 @@ of 600 branches. The line and branches not reached are the edge table's
 default and two of the three arms of the way search.
 
 With the set section of ``test=cache`` (Counts and round robin in every
-set), on commit 067f448 of this work, the check passed with 1054 of 1055
+set), on commit 3a65fa5, the check passed with 1054 of 1055
 lines and 589 of 590 branches, and on the patched copy with ``MIN_LOD``
 with 1064 of 1065 lines and 599 of 600 branches (``signoff run
 signoff/amravati_tex.toml --only coverage -j 4``, and
@@ -880,7 +880,7 @@ the case files before the set section every run passed, and with the new
 ``cache.hex`` only ``test=cache`` failed, as listed under Counts and round
 robin in every set.
 
-On commit 067f448 of this work, with the set section, both draws gave:
+On commit 3a65fa5, with the set section, both draws gave:
 
 .. list-table::
    :header-rows: 1
@@ -1349,7 +1349,7 @@ released logic, the level offset in ``tex_addr.v`` (line 47 of the
 derivative's copy). It is the survivor of the same draw on the main
 level, which is equivalent at the ports (Mutants, Second draw).
 
-On commit 067f448 of this work the set section of ``test=cache`` runs
+On commit 3a65fa5 the set section of ``test=cache`` runs
 over the derivative's 32 sets. The twelve runs passed with 4.6 s of
 simulation, coverage stayed at 1074 of 1075 lines and 603 of 604
 branches, and the second draw passed with 29 of 30 over all modules and

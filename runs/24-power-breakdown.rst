@@ -22,8 +22,8 @@ and the dump covers the measured window from 1630.5 to 5454.5 ns (3,824
 cycles). ``make power-corners`` gave 40.792, 41.492 and 44.392 mW at SS,
 TT and FF, which are release 1.0's 40.8, 41.5 and 44.4 mW. It gave the
 same reports and JSON before and after its loading steps moved to
-scripts/power_load.tcl (a6470fc). ``make power-breakdown`` ran on
-a1b417a and took about 2 minutes.
+scripts/power_load.tcl (d9c303a). ``make power-breakdown`` ran on
+618a7f9 and took about 2 minutes.
 
 Breakdown at SS
 ---------------
