@@ -107,6 +107,7 @@ endif
 # below stand there, within a few um of their pins.
 ifeq ($(FLOW_VARIANT),32kb)
 export BANK_STRIP = 3.24
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/global_place_pre.tcl
 endif
 
 # TAPS AND POWER GRID

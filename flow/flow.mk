@@ -15,6 +15,9 @@ PLACE_SETTINGS := flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tc
 ifneq ($(DERIVATIVE),)
 PLACE_SETTINGS += flow/scripts/spare_cells.tcl
 endif
+ifeq ($(DERIVATIVE),32kb)
+PLACE_SETTINGS += flow/scripts/global_place_pre.tcl
+endif
 FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v

@@ -1,3 +1,13 @@
+# STRIP ROWS
+# Back from global_place_pre.tcl, before the chains and spare cells.
+if {[info exists ::strip_rows]} {
+  foreach row $::strip_rows {
+    lassign $row name site x y orient direction count spacing
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient $direction $count $spacing
+  }
+  utl::info FLW 121 "[llength $::strip_rows] strip rows back after global placement"
+}
+
 # SCAN CHAINS
 # Stitched by location here, before the placed design is written, so that
 # the floorplan check and the equivalence proof read the chains.

@@ -120,16 +120,3 @@ if {[info exists ::env(BANK_BAND)]} {
   $band setMaxDensity $band_density
   $band setSoft
 }
-
-# NORTH STRIP
-# The strip is kept for the input port buffers, which are placed after the
-# tree (port_buffers.tcl). Left open, it drew some 700 cells of the fill
-# path at global placement, whose wires then crossed the banks. The blockage
-# holds the placer's density there at zero and, being soft and partial, it
-# leaves the database with global placement, as the band does.
-if {$strip > 0} {
-  set strip_bottom [expr {round(($y + $bank_height) * $dbu)}]
-  set strip_blockage [odb::dbBlockage_create $block [$core xMin] $strip_bottom [$core xMax] [$core yMax]]
-  $strip_blockage setMaxDensity 0
-  $strip_blockage setSoft
-}
