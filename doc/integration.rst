@@ -458,7 +458,7 @@ outside the tolerance that is not in this list fails the check.
 list, so the grade's read-in check fails there. It is an open item of the
 grade and of its ECO level (signoff/pending). The model reads setup
 129.5 ps against 136.1 ps flat, 6.6 ps optimistic. The port trace
-(runs 53 to 57: the port's path through the model, flat, and flat from
+(runs 53 to 58: the port's path through the model, flat, and flat from
 the model's own pin slews, ``make handoff-trace``) found the cause inside
 the block. The path runs through four
 of the kit's full adders in the request queue's count, and at each one
@@ -1083,14 +1083,14 @@ open as on the compact derivative.
 Ports outside the models' tolerance, 32 KB derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make handoff-check DERIVATIVE=32kb`` on run 57's views, against
-its sign-off figures. Flat timing equals the sign-off's within 0.3 ps in
+From ``make handoff-check DERIVATIVE=32kb`` on run 58's views, against
+its sign-off figures. Flat timing equals the sign-off's within 0.2 ps in
 both modes at SS and FF. The reset pins stand as in the release's list, for
 the same reason. Every other row is pessimistic: the model asks for more
 setup or hold than flat timing needs.
 
 Release 1.5's layout (run 47) had its fill pin models off in two ways,
-which the port trace of runs 53 to 57 separated. First, the fill data
+which the port trace of runs 53 to 58 separated. First, the fill data
 pins on the north edge reached their first cells below the 84 um bank
 row, and the model counts such a port wire twice: the top's driver sees
 the whole wire lumped at the pin (27.1 ps into 23.3 fF for
@@ -1102,7 +1102,7 @@ whose arcs from one output to the other the model writer drops (5.4 ps
 optimistic setup at SS). Since release 1.6 the input port buffers stand
 in a strip of rows between the north edge and the bank row, within a few
 um of their pins, and the full adders between the input ports and their
-first registers are taken apart. Every fill pin's model is now within 0.4
+first registers are taken apart. Every fill pin's model is now within 0.9
 ps of flat timing at both corners, and no port's model is optimistic
 beyond the tolerance, so the top needs no margin of its own at these pins.
 
@@ -1116,42 +1116,42 @@ beyond the tolerance, so the top needs no margin of its own at these pins.
    * - SS
      - ``rst_core_n``
      - setup
-     - Model -140.6 ps, flat 49.4 ps. The model times the reset pin as a
+     - Model -134.5 ps, flat 55.7 ps. The model times the reset pin as a
        recovery check against the clock at the block's pin, while the
        constraints bound it by one period without clock latency (list of
        the release).
    * - SS
      - ``rst_cfg_n``
      - setup
-     - Model -73.6 ps, flat 19.2 ps, for the same reason.
+     - Model -89.4 ps, flat 19.0 ps, for the same reason.
    * - FF
      - ``rst_core_n``
      - setup
-     - Model -89.2 ps, flat 26.3 ps, for the same reason.
+     - Model -82.9 ps, flat 29.8 ps, for the same reason.
    * - FF
      - ``rst_cfg_n``
      - setup
-     - Model -46.7 ps, flat 9.5 ps, for the same reason.
+     - Model -55.8 ps, flat 9.4 ps, for the same reason.
    * - SS
      - ``axi_araddr*``
      - setup
-     - 9 bits, 9.5 to 10.3 ps pessimistic (``axi_araddr[0]`` 256.7 ps
-       against 246.3 ps), through the read decode as on the compact
+     - 8 bits, 11.2 to 11.3 ps pessimistic (``axi_araddr[0]`` 251.3 ps
+       against 240.0 ps), through the read decode as on the compact
        derivative; not traced further.
    * - FF
      - ``axi_araddr*``
      - setup
-     - 8 of them, 7.6 to 7.7 ps pessimistic (``axi_araddr[0]`` 152.0 ps
-       against 144.3 ps).
+     - 9 bits, 9.2 to 9.4 ps pessimistic (``axi_araddr[0]`` 155.8 ps
+       against 146.4 ps).
    * - SS
      - ``axi_araddr*``
      - hold
-     - Bit 1, 9.1 ps pessimistic (model 55.1 ps, flat 46.0 ps); not
+     - Bit 1, 8.4 ps pessimistic (model 64.3 ps, flat 55.9 ps); not
        traced.
    * - FF
      - ``axi_araddr*``
      - hold
-     - Bit 1, 8.6 ps pessimistic; not traced.
+     - Bit 1, 7.9 ps pessimistic; not traced.
 
 Hand-off views
 --------------

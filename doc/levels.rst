@@ -460,13 +460,13 @@ the row as its own settings, and the spare cells of the compact
 derivative. Since release 1.6 a strip of rows under the north edge holds
 the input port buffers, and the full adders between the input ports and
 their first registers are taken apart, so that its fill pin models follow
-flat timing (runs 53 to 57). Its figures in the results table are from
-run 57 on 4dc95f8; release 1.5's layout was run 47 on b796fff (final DEF
+flat timing (runs 53 to 58). Its figures in the results table are from
+run 58 on a12bc86; release 1.5's layout was run 47 on b796fff (final DEF
 MD5 d59b1f241105984cd3b7b3e36ba0cc05).
 
 .. image:: ../runs/layout_32kb.png
    :width: 400
-   :alt: layout of the 32 KB derivative, run 57
+   :alt: layout of the 32 KB derivative, run 58
 
 What it gains: repeated 16:1 passes over a working set between 16 KB and
 32 KB keep one probe per cycle after the first pass (bench case
@@ -475,16 +475,17 @@ refills every line on every pass). What it costs: 38,543.5 um2 a copy,
 52.6% more than release 1.0 (3.700 mm2 over 96 copies against 2.424), and
 74.2 mW on the sustained workload at SS (75.0 at TT, 78.3 at FF, each
 bank at 8 mW; release 1.0: 40.8, 41.5, 44.4 mW with banks at 4 mW), all
-estimates, from release 1.5's run 47. In run 57 setup keeps +31.1 ps at
+estimates, from release 1.5's run 47. In run 58 setup keeps +30.9 ps at
 SS, against +37.4 ps released, and the clock reaches its latest pin at
-245.3 ps. Placed cells rise to 68,908, of them 1,064 spares and 240 port
+257.0 ps. Placed cells rise to 68,083, of them 1,064 spares and 260 port
 buffers.
 
 Known weaknesses of the derivative:
 
-- Its setup margin at SS fell from +44.1 ps (run 47) to +31.1 ps (run
-  57), on the accumulator's sum, a path that neither change touches; the
-  walker loop keeps +55.2 ps.
+- Its setup margin at SS fell from +44.1 ps (run 47) to +30.9 ps (run
+  58), in the accumulator, a path that neither change touches; the walker
+  loop keeps +54.3 ps. Hold at FF keeps +8.6 ps, 0.6 ps over the block's
+  own 8 ps.
 - A band one tile row high sees 16 KB only (``reuse_row``, 0.188 probes
   a cycle), as the quad's tag-bank property requires.
 - The set function gives eight sets only to runs aligned to their span.

@@ -1215,10 +1215,11 @@ port buffers: every fill input whose first cell lies below the row gets a
 buffer within a few um of its pin, which then drives the wire across the
 84 um banks from inside the block. Without it the top drives that wire
 itself, and the block's timing model counts it twice (integration notes,
-Ports outside the models' tolerance, 32 KB derivative). A soft blockage
-holds the placer's density in the strip at zero until global placement
-ends, because the open strip drew some 700 cells of the fill path, whose
-wires then crossed the banks (run 53). The rows under the bank row lose
+Ports outside the models' tolerance, 32 KB derivative). The strip's rows
+are out of the database while global placement runs, so that the placer
+works on the rows under the bank row as without a strip: an open strip
+drew some 700 cells of the fill path (run 53), and a strip held at zero
+density left 256 of them on the banks' edges (run 57). The rows under the bank row lose
 3.24 um of height and the strip gives back 1.08 um, about 510 um2 of rows
 in all, and the die, the outline derivation above and the starting
 utilization stay as they are. In the same level the full adders between
@@ -1227,9 +1228,9 @@ the input ports and their first registers (11 of them, on
 gate, an inverter and two XOR gates each, because the model writer drops
 the full adder's arcs from one output to the other. The spare cells keep
 their grid under the bank row and add one line of groups in the strip.
-Run 57 placed 68,908 cells, 240 of them port buffers in the strip and
-1,064 spares, at 59.1% at global placement and 60.2% in the final layout,
-and ``clk_core`` reached its latest pin at 245.3 ps at SS.
+Run 58 placed 68,083 cells, 260 of them port buffers in the strip and
+1,064 spares, at 58.8% at global placement and 60.0% in the final layout,
+and ``clk_core`` reached its latest pin at 257.0 ps at SS.
 
 Run 47 placed 68,632 cells: the synthesis, 3,977 hold cells, the clock
 tree, port and scan buffers, and 1,064 spare cells in 48 grid groups and

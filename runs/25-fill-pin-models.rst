@@ -1,4 +1,4 @@
-Runs 53 to 57: the 32 KB derivative's fill pin models
+Runs 53 to 58: the 32 KB derivative's fill pin models
 =====================================================
 
 Release 1.5's views of the 32 KB derivative (run 47) failed the read-in
@@ -141,7 +141,8 @@ The fix
   grade's port buffers, flow/scripts/port_buffers.tcl) puts a buffer on
   the nearest row for every input whose loads lie more than 20 um beyond
   it. Every pin keeps its edge, layer and place, the turned pairs stay,
-  and the die stays 239.922 x 160.65 um.
+  and the die stays 239.922 x 160.65 um. The strip's rows are out of the
+  database during global placement (runs 57 and 58).
 - flow/scripts/port_adders.tcl, the derivative's floorplan hook after the
   scan swap, takes apart each full adder in the cone of an input port up
   to the registers: ``CON`` from a majority gate and an inverter, ``SN``
@@ -222,84 +223,110 @@ each column of the grid, named as the grid's next line. A group's rows
 are held to the height of its rows' band. On a level without rows above
 the banks (the compact derivative) the grid is the same as before.
 
-Run 57: the derivative of release 1.6 (4dc95f8)
+Run 57: the spare grid under the row (4dc95f8)
+----------------------------------------------
+
+``make signoff DERIVATIVE=32kb SIGNOFF_ARGS=--record`` passed, with every
+own check of ``make signoff`` and the read-in check (every fill pin's model
+within 0.4 ps of flat timing). The floorplan and scan check that CI runs on
+the placed design then failed:
+
+.. code-block:: text
+
+   FAIL  keep-outs: 0 rows inside a bank halo or under 14 um, 328 cells over a bank
+
+Global placement had left 256 cells of the fill path (153 ``AO32x2``, 96
+``AO32x1``) over the banks' channel edges, in the bank row's band, where
+run 47 had none. With rows above the bank row the placer's region took in
+the whole core, and the cells that drive the banks' write data pins, held
+out of the strip by its blockage, stopped on the banks' edges instead.
+Detailed placement moved them onto rows, but the placed design broke the
+keep-out. The blockage went, and flow/scripts/global_place_pre.tcl now
+takes the strip's rows out of the database for global placement, and
+global_place_post.tcl puts them back before the chains and the spare cells
+(their taps and rails stay). The placer then works on the rows under the
+bank row, as on a core without a strip: the check passed with no cell in
+the band, and the strip held only its spare cells.
+
+Run 58: the derivative of release 1.6 (a12bc86)
 -----------------------------------------------
 
 ``make signoff DERIVATIVE=32kb SIGNOFF_ARGS=--record`` from synthesis to
-sign-off. Global routing ended with no overflow (``Total ... 0 / 0 / 0``),
-638,789 um of wire and +22.5 ps of setup; the router left no marker, and
-the hold stage added 305 cells. 240 input port buffers stand in the strip,
+sign-off, then ``make handoff handoff-check DERIVATIVE=32kb``. Global
+routing ended with one track of overflow on one gcell edge (vertical),
+629,848 um of wire and +20.7 ps of setup; the router left no marker, and
+the hold stage added 278 cells. 260 input port buffers stand in the strip,
 each 1.0 to 1.2 um from its pin, and 11 full adders were taken apart.
 
 .. code-block:: text
 
    SIGNOFF PASS amravati_tex_32kb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    hold margin: PASS
-   clk_core  slow   14890      245.3       45.8  350/80  u_cache.u_banks.g_bank[3].half_select$_DFF_P_/CLK
-   PASS  SLVT 7.00% of 68908 cells, limit 25%
-   global placement: cells 11035.6 um2, banks 11235.8 um2, utilization 59.1%
-   PASS  walker loop: 120 registers, worst setup slack 55.2 ps at SS
+   clk_core  slow   14890      257.0       33.4  350/80  u_filter.g_channel[3].filtered_4[11]$_DFF_P_/CLK
+   PASS  SLVT 8.59% of 68083 cells, limit 25%
+   global placement: cells 10911.2 um2, banks 11235.8 um2, utilization 58.8%
+   PASS  walker loop: 120 registers, worst setup slack 54.3 ps at SS
    scan shift: PASS, 15187 flops on 8 chains
-   PASS  reach: 67844 placed cells within 15.24 um of a grid group (u_cache.u_tags.stage_line\[73\]$_DFF_P_ at 178.5 47.0 um), limit 20 um
+   PASS  reach: 67019 placed cells within 15.22 um of a grid group (_079712_ at 159.2 46.7 um), limit 20 um
 
-``make handoff handoff-check DERIVATIVE=32kb`` then passed with the
-release's list (integration notes, Ports outside the models' tolerance,
-32 KB derivative): flat timing within 0.3 ps of the sign-off in both
-modes, and every fill pin's model within 0.4 ps of flat timing. The
-worst setup path at SS is now the accumulator's sum
-(``u_filter.g_channel[0].filtered_4[0]`` to ``u_accum.g_sum[0].partial[35]``,
-+31.1 ps), where run 47's was +44.1 ps; the walker loop and the bank paths
-keep their margins.
+The floorplan and scan check passed on its placement, and the read-in
+check passed with the release's list (integration notes, Ports outside the
+models' tolerance, 32 KB derivative): flat timing within 0.2 ps of the
+sign-off in both modes, and every fill pin's model within 0.9 ps of flat
+timing. The worst setup path at SS is now in the accumulator
+(``u_accum.g_stage[0].word_q[47]`` to ``u_accum.g_stage[1].remainder_q[9]``,
++30.9 ps), where run 47's was +44.1 ps; the walker loop and the bank paths
+keep their margins. Its final DEF has the MD5
+81ee83374d6f500e0044bde4d0812c59.
 
 .. list-table:: Before and after (ps unless named; the port figures are model minus flat at the 258 fill inputs)
    :header-rows: 1
 
    * - figure
      - run 47 (release 1.5)
-     - run 57 (release 1.6)
+     - run 58 (release 1.6)
    * - fill inputs, setup, SS
      - -5.4 (``fill_req_ready``) to +11.0, 25 outside 5 ps
-     - -0.4 to 0.0
+     - -0.7 to -0.5
    * - fill inputs, hold, SS
      - -9.6 to -0.6, 29 outside 5 ps
-     - +0.1 to +0.4
+     - +0.7 to +0.9
    * - fill inputs, setup, FF
      - -2.2 to +7.8, 5 outside
-     - -0.2 to 0.0
+     - -0.6 to -0.4
    * - fill inputs, hold, FF
      - -7.1 to -0.7, 5 outside
-     - +0.1 to +0.3
+     - +0.7 to +0.8
    * - read-in check
      - fails at 29 hold models and ``fill_req_ready``
      - passes, with the resets and ``axi_araddr`` listed as pessimistic
    * - setup at SS, FF (sign-off)
      - +44.1, +228.9
-     - +31.1, +227.4
+     - +30.9, +218.8
    * - hold at FF, SS (sign-off)
      - +9.5, +25.3
-     - +10.2, +26.0
+     - +8.6, +27.1
    * - ``clk_core`` insertion, skew at SS
      - 240.2, 46.4
-     - 245.3, 45.8
-   * - bank clock pins, late at SS
+     - 257.0, 33.4
+   * - bank clock pins, late arrival at SS
      - 189.2 to 220.9
-     - 193.9 to 229.3
+     - 220.6 to 234.8
    * - die
      - 239.922 x 160.65 um (38,543.5 um2)
      - the same
    * - wire length (sign-off), global routing
      - 490,666 um, 632,458 um
-     - 497,430 um, 638,789 um
+     - 488,251 um, 629,848 um
    * - placed cells, spare cells, SLVT share
      - 68,632, 1,064, 9.70%
-     - 68,908, 1,064, 7.00%
+     - 68,083, 1,064, 8.59%
    * - utilization at global placement, final
      - 58.8%, 60.1%
-     - 59.1%, 60.2%
+     - 58.8%, 60.0%
    * - IR drop, banks at 8 mW
      - 0.86% (6.05 mV)
-     - 0.84% (5.90 mV)
+     - 0.95% (6.67 mV)
 
-Not run on run 57: the power per corner, the comparison with release 1.0's
-abstract and the reuse figures, which the release run of the derivative
-gives (runs, Release 1.6).
+The power per corner, the comparison with release 1.0's abstract and the
+reuse figures come from the derivative's release run (runs, Release 1.6).

@@ -32,10 +32,10 @@ minimum-level ECO levels against a reference that keeps the released
 gates. Runs 42 to 47 are of the 32 KB derivative. Runs 42 to 45 ran on the flow of 86f7a0c before
 it was committed, with the settings that their rows name. Runs 48 to 51
 are release 1.5's. Run 52 breaks release 1.0's power down and has a record
-only. Runs 53 to 57 lay the 32 KB derivative out again for its fill pin
-models; the pictures ending in ``_32kb`` are of run 57 (``make runs-picture
+only. Runs 53 to 58 lay the 32 KB derivative out again for its fill pin
+models; the pictures ending in ``_32kb`` are of run 58 (``make runs-picture
 congestion-picture DERIVATIVE=32kb``), and its rows of ``signoff.csv``
-were written by ``--record`` on run 57.
+were written by ``--record`` on run 58.
 
 .. list-table::
    :header-rows: 1
@@ -642,11 +642,21 @@ were written by ``--record`` on run 57.
      - 25
    * - 57
      - spare grid under the row and a line of groups in the strip, 4dc95f8
-     - ``--record``: PASS; own checks and read-in check pass
+     - ``--record``: PASS; own checks and read-in check pass; the floorplan check fails on its placement (328 cells over a bank)
      - +31.1
      - 0
      - +10.2
      - 0
      - 0
      - 22,642.1 (sign-off)
+     - 25
+   * - 58
+     - the strip's rows out of the database during global placement, a12bc86
+     - ``--record``: PASS; own checks, floorplan check and read-in check pass
+     - +30.9
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 22,567.8 (sign-off)
      - 25

@@ -80,19 +80,19 @@ amravati_tex_32kb,bench_stride4_x_lines_in_flight,8
 amravati_tex_32kb,bench_stride4_y_lines_in_flight,8
 amravati_tex_32kb,bench_workload_from_ns,1571.5
 amravati_tex_32kb,bench_workload_to_ns,5395.5
-amravati_tex_32kb,cell_area_um2,11406.3
+amravati_tex_32kb,cell_area_um2,11332
 amravati_tex_32kb,core_area_um2,37682.9
 amravati_tex_32kb,die_area_um2,38543.5
 amravati_tex_32kb,excepted_endpoints,24
 amravati_tex_32kb,exceptions,11
-amravati_tex_32kb,hold_slack_ns,0.01023
+amravati_tex_32kb,hold_slack_ns,0.008594
 amravati_tex_32kb,max_delays_ns,13
 amravati_tex_32kb,period_ns,1
-amravati_tex_32kb,power_mw,97.4788
-amravati_tex_32kb,setup_slack_ns,0.031111
+amravati_tex_32kb,power_mw,97.142
+amravati_tex_32kb,setup_slack_ns,0.030913
 amravati_tex_32kb,synth_cells,59443
 amravati_tex_32kb,timed_endpoints,63792
-amravati_tex_32kb,wire_length_um,497430
+amravati_tex_32kb,wire_length_um,488251
 amravati_tex_compact,bench_fill_probes_per_cycle,0.7354
 amravati_tex_compact,bench_iso_cycles_per_footprint,2
 amravati_tex_compact,bench_quad_corner_lines_in_flight,16
