@@ -531,6 +531,41 @@ derivative, in signoff/pending. The figures through the banks remain
 estimates.
 
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is commit deb363e. It holds the six layouts of release 1.5
+byte for byte and the 32 KB derivative laid out again (final DEF MD5
+81ee83374d6f500e0044bde4d0812c59, against release 1.5's
+d59b1f241105984cd3b7b3e36ba0cc05). Four clean checkouts of that commit
+built every level from RTL at 8 threads (runs 59 to 62, runs, Release
+1.6). Three of the first sign-offs were killed when the machine ran out
+of memory, and ran again in the same clones; the record says how.
+
+- Every level: ``SIGNOFF PASS`` with the release bars, every own check
+  passed, final DEFs as listed in the record.
+- 32 KB derivative: its read-in check passes, every fill pin's model
+  within 0.9 ps of flat timing, with the reset and ``axi_araddr`` rows
+  listed as pessimistic. Power 74.5, 75.4 and 78.8 mW at SS, TT and FF
+  (estimates), ``reuse`` 1.0 and ``reuse_row`` 0.188 probes a cycle, and
+  the comparison with release 1.0's abstract passes with the die, pin
+  places and banks listed as changed.
+- The bench's ``test=cache`` ends with a check of every set's reference
+  counts and round-robin pointer. It catches two survivors of the second
+  mutant draw, and the third (the level offset) is equivalent at the
+  ports (verification notes, Mutants). Every level's bench carries it,
+  the ECO and derivative patches with it.
+- Release 1.0's power on the sustained workload at SS is broken down by
+  clock tree, registers, logic, banks, threshold voltage and unit (run
+  52, ``make power-breakdown``). Nothing changed from it.
+
+Closed by this release: the 32 KB derivative's fill pin models, and the
+second draw's mutant survivors. Open: the read-in checks of the 1.1 GHz
+levels at ``fill_req_ready``, whose cause the port trace found and whose
+fix the integration notes give; the grade's layout stays as released. The
+figures through the banks remain estimates.
+
+
 Test streams
 ------------
 
@@ -564,7 +599,8 @@ From a fresh clone, with the tools of tools/README.rst on the path and
 OpenROAD-flow-scripts in ``FLOW_HOME`` (default ``/opt/orfs/flow``), these
 commands rebuild and check everything for the 1.0 GHz block and its ECO.
 build/ may be a link to a folder with some 15 GB free. They take about two
-and a half hours at 8 threads, most of it the two sign-off runs.
+and a half hours at 8 threads, most of it the two sign-off runs. On a machine of 48 GB run at most two sign-offs side by side: three
+beside a layout ran it out of memory (runs 59 to 62).
 
 .. code-block:: sh
 

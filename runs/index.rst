@@ -35,7 +35,7 @@ are release 1.5's. Run 52 breaks release 1.0's power down and has a record
 only. Runs 53 to 58 lay the 32 KB derivative out again for its fill pin
 models; the pictures ending in ``_32kb`` are of run 58 (``make runs-picture
 congestion-picture DERIVATIVE=32kb``), and its rows of ``signoff.csv``
-were written by ``--record`` on run 58.
+were written by ``--record`` on run 58. Runs 59 to 62 are release 1.6's.
 
 .. list-table::
    :header-rows: 1
@@ -660,3 +660,43 @@ were written by ``--record`` on run 58.
      - 0
      - 22,567.8 (sign-off)
      - 25
+   * - 59
+     - release run of the 1.0 GHz block and its minimum-level ECO, clean clone of deb363e
+     - ``--release``: both PASS (the block's sign-off again after an out-of-memory kill); own checks pass; both layouts as released
+     - +37.4
+     - 0
+     - +9.1, +10.0 (ECO)
+     - 0
+     - 0
+     - 
+     - 26
+   * - 60
+     - release run of the 1.1 GHz grade and its ECO, clean clone of deb363e
+     - ``--release``: both PASS; own checks pass; read-in checks fail at ``fill_req_ready`` only; both layouts as released
+     - +37.3
+     - 0
+     - +8.7, +9.8 (ECO)
+     - 0
+     - 0
+     - 
+     - 26
+   * - 61
+     - release run of the compact derivative and its idle-status ECO, clean clone of deb363e
+     - ``--release``: both PASS (the derivative's sign-off again after an out-of-memory kill); own checks pass; both layouts as released
+     - +40.4
+     - 0
+     - +10.3, +10.6 (ECO)
+     - 0
+     - 0
+     - 
+     - 26
+   * - 62
+     - release run of the 32 KB derivative, clean clone of deb363e
+     - ``--release``: PASS (28 passed, again after an out-of-memory kill); own checks and read-in check pass; layout as run 58
+     - +30.9
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 22,567.8 (sign-off)
+     - 26
