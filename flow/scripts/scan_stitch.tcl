@@ -19,14 +19,15 @@ proc stitch_driver {net} {
 }
 
 # The pin that drives a net behind buffers and inverters, and whether
-# they invert.
+# they invert. Repair may use the kit's clock inverters (CKINVDC) on data
+# nets with many loads, so they count as inverters too.
 proc stitch_source {net} {
   set inverted 0
   while 1 {
     set driver [stitch_driver $net]
     if {$driver eq ""} { return [list "" $inverted] }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match BUF* $master]} {
       return [list $driver $inverted]
@@ -46,7 +47,7 @@ proc stitch_prune {net} {
     set driver [stitch_driver $net]
     if {$loads || $driver eq ""} break
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
     set next [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
