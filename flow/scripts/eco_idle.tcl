@@ -172,7 +172,12 @@ proc idle_connect {iterm net} {
 # pipeline_idle (no unit busy: 13 nets of the shadow copy's enable, whose
 # tree also holds the sequence state and settle count), the result at the
 # port (head valid), the synchronized core reset, no write held on W, and
-# NOR(UPDATE_BUSY source, write held on AW).
+# NOR(UPDATE_BUSY source, write held on AW). Cells that synthesis or
+# repair named change with every new layout of the derivative, and
+# scripts/idle_terms.py finds them again from the earlier layout's netlist.
+# A spare hold buffer sits ahead of the flop's D: the path from the slave's
+# aw_held on clk_cfg is three gates long, and the nearest register leaf
+# may be one of the latest of the tree.
 set terms {
   setup_19    {u_setup.stage_valid[19]$_SDFF_PP0_ QN}
   setup_20    {u_setup.stage_valid[20]$_SDFF_PP0_ QN}
@@ -180,21 +185,21 @@ set terms {
   setup_22    {u_setup.stage_valid[22]$_SDFF_PP0_ QN}
   setup_18    {u_setup.stage_valid[18]$_SDFF_PP0_ QN}
   setup_23    {u_setup.stage_valid[23]$_SDFF_PP0_ QN}
-  setup_10_17 {_072824_ Y}
+  setup_10_17 {_072644_ Y}
   head        {u_accum.head_valid$_SDFFE_PP0P_ QN}
-  setup_2_9   {_074144_ Y}
-  units       {_080328_ Y}
+  setup_2_9   {_079365_ Y}
+  units       {_073382_ Y}
   fill_3      {u_cache.u_fill.u_track_fifo.count[3]$_SDFF_PP0_ QN}
   fill_4      {u_cache.u_fill.u_track_fifo.count[4]$_SDFF_PP0_ QN}
   filter_2    {u_filter.valid_2$_SDFF_PP0_ QN}
-  setup_1     {rebuffer2985 Y}
-  core_reset  {rebuffer3188 Y}
+  setup_1     {u_setup.stage_valid[1]$_SDFF_PP0_ QN}
+  core_reset  {rebuffer2707 Y}
   w_idle      {u_cfg.u_slave.w_held$_DFF_P_ QN}
-  aw_held     {_059162_ Y}
-  update_busy {_072977_ Y}
-  select_high {_072362_ Y}
-  select_low  {_072366_ Y}
-  read_other  {_079484_ Y}
+  aw_held     {_059478_ Y}
+  update_busy {_076998_ Y}
+  select_high {_069624_ Y}
+  select_low  {_069627_ Y}
+  read_other  {_081829_ Y}
 }
 
 set functions {
@@ -215,13 +220,14 @@ set functions {
   idle_core       NOR2x1  {A idle_front B idle_back}
   idle_slave      NOR2x1  {A update_busy B aw_held}
   idle_next       OA22x2  {A1 idle_core A2 idle_core B1 idle_slave B2 idle_slave}
+  idle_hold       HB1xp67 {A idle_next}
   status_select   OA22x2  {A1 select_high A2 select_high B1 select_low B2 select_low}
   status_idle_bit NOR2x1  {A status_idle_q B update_busy}
   status_read     AO22x1  {A1 status_select A2 status_idle_bit B1 read_other B2 read_other}
 }
 
 # The read value joins the OA21 ahead of rdata_q[1] in place of its other term.
-set read_load {_079485_ A2}
+set read_load {_081830_ A2}
 
 # New global routes stay below M6, so that the upper layers keep their shapes.
 set_global_routing_layer_adjustment M6-M7 1.0
@@ -285,7 +291,7 @@ set flop_point [idle_centroid [list [idle_center [dict get $function_insts idle_
 set flop [idle_take SDFHx1 $flop_point spare_pool_cfg_*]
 set status_net [odb::dbNet_create $block status_idle_q]
 idle_connect [$flop findITerm QN] $status_net
-idle_connect [$flop findITerm D] [dict get $function_nets idle_next]
+idle_connect [$flop findITerm D] [dict get $function_nets idle_hold]
 dict set function_nets status_idle_q $status_net
 lappend used [list [$flop getName] status_idle_q]
 puts $report [format "%-16s %-8s %-36s at %6.1f %6.1f" status_idle_q SDFHx1 [$flop getName] {*}[idle_center $flop]]
@@ -305,12 +311,22 @@ foreach {function kind inputs} $functions {
 idle_connect [idle_pin {*}$read_load] [dict get $function_nets status_read]
 
 # CLOCK
-# The nearest clk_core leaf net of the ungated tree; a clock gate's leaves
-# carry the gate's name instead of clk_core.
+# The nearest clk_core leaf net of an ungated group; a clock gate's leaves
+# carry the gate's name instead of clk_core. A leaf that clocks only clock
+# gates is skipped, because its edge comes earlier than the registers' by
+# the gate and its tree, which the new flop's hold to its chain neighbour
+# cannot take.
+proc idle_clocks_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
 set flop_center [idle_center $flop]
 set best_leaf ""
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
+  if {![string match clknet_leaf_*_clk_core [$net getName]] || ![idle_clocks_register $net]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set distance [idle_distance [idle_center [$iterm getInst]] $flop_center]
