@@ -345,8 +345,9 @@ supported.
   the reset values can be transferred at edge 10 at the earliest
   (amravati-tex interface, Configuration reset alone). The slave accepts
   no write until that sequence has finished.
-- After both are released together, writes are accepted from 12
-  ``clk_core`` edges on (amravati-tex interface, Update sequence timing).
+- After both are released together, the edges of the first request and
+  the first write are given in the interface notes (amravati-tex
+  interface, Update sequence timing).
 
 In the constraints each reset pin is bounded by one period of its own
 clock from the pin (``set_max_delay`` without clock latency), and its

@@ -4,7 +4,9 @@ amravati-tex interface
 The block has four stream interfaces (footprint request, result, fill
 request, fill data), an AXI4-Lite slave for the sampler state, two clocks,
 two resets and the scan ports. Every stream is valid/ready: a transfer
-happens at a rising ``clk_core`` edge where both are high. Every port is
+happens at a rising ``clk_core`` edge where both are high. A valid, once
+high, stays high with its data unchanged until its transfer, outside a
+reset, at inputs and outputs alike. Every port is
 registered at the block's edge, and every ready and output valid comes from
 a register, ANDed with the synchronized reset of its domain.
 
@@ -32,7 +34,7 @@ Ports
      -
      - south
      - ``clk_core`` divided by two, rising edges on every second
-       ``clk_core`` rising edge
+       ``clk_core`` rising edge, 50% duty cycle
    * - ``rst_core_n``
      - in
      - 1
@@ -143,10 +145,11 @@ Fill request and fill data
 
 Each fill request asks for one 256-byte line. The fill data for the
 requests must return in request order, eight beats a line, beat ``r``
-holding texel row ``r``. The block never drops a beat: ``fill_data_ready``
-is high whenever ``rst_core_n`` is released. The L1 shares the cluster's
-core reset, so no fill data returns for a request issued before a core
-reset.
+holding texel row ``r``. The block never drops a beat. ``fill_data_ready``
+is gated by the synchronized core reset, so with the ``rst_core_n`` pin high
+between edges 0 and 1 it is high at every ``clk_core`` edge from edge 3.
+The L1 shares the cluster's core reset, so no fill data returns for a
+request issued before a core reset.
 
 Registers
 ---------
@@ -176,10 +179,17 @@ clamped to the field's range (unsigned, except ``LOD_BIAS``), so writing
      - ``STATUS``
      - R
      - 0
-     - bit 0 ``UPDATE_BUSY``: an update sequence is pending or running;
-       bit 1 ``IDLE``: the block holds no work (Idle status below). From
+     - bit 0 ``UPDATE_BUSY``: an update sequence is pending or running.
+       For a write that starts a sequence, bit 0 is 1 in every read whose
+       ``AR`` handshake is from ``n + 4`` to the edge at which ``B``
+       becomes valid, that edge included (edges as in Update sequence
+       timing below).
+
+       Bit 1 ``IDLE``: the block holds no work (Idle status below). From
        release 1.4, on ``amravati_tex_compact_idle`` only; every other
-       level and release reads 0 at bit 1
+       level and release reads 0 at bit 1.
+
+       Bits 31:2 read 0.
    * - 0x008
      - ``SIZE_LOG2``
      - RW
@@ -255,21 +265,27 @@ of the ``AW`` and ``W`` handshakes of a write.
    * - event
      - behaviour
    * - state write or invalidate
-     - the register reads back the new value from ``n + 2``;
-       ``req_ready`` is held low from ``n + 3``, and footprints whose
-       transfer completes at or before ``n + 3`` use the old state; the
-       copy is made at the first edge from ``n + 6`` after the pipeline
-       has drained; ``req_ready`` may rise one edge after the copy and
-       ``B`` is valid from the next ``clk_cfg`` edge
+     - the register takes the new value at ``n + 2``: a read whose ``AR``
+       handshake is at ``n + 4`` or later returns it, one at ``n + 2`` or
+       earlier the old value. ``req_ready`` is held low from ``n + 3``,
+       and footprints whose transfer completes at or before ``n + 3`` use
+       the old state. The copy is made at the first edge from ``n + 6``
+       after the pipeline has drained. ``req_ready`` may rise one edge
+       after the copy, and ``B`` is valid from the next ``clk_cfg`` edge
    * - write with an idle pipeline
      - ``B`` valid after ``n + 8``, the next write accepted at ``n + 12``
        at the earliest
    * - write to ``STATUS`` or an unmapped address
      - ``B`` valid at ``n + 2``, no sequence
    * - release of ``rst_core_n`` alone (pin high between edges 0 and 1)
-     - copy and clear at edge 6, first request transfer at edge 8
-   * - release of both resets together
-     - writes are accepted from 12 edges after the release
+     - copy and clear at edge 6, first request transfer at edge 8. A
+       waiting write is taken at the first ``clk_cfg`` edge from edge 10.
+       A write taken while the pin is low, or whose sequence the reset cut
+       short, is served by its own sequence after the release's, and its
+       ``B`` follows that sequence
+   * - release of both resets together (pins high between edges 0 and 1)
+     - copies at edges 6 and 10, first request transfer at edge 12. A
+       waiting write is taken at the first ``clk_cfg`` edge from edge 14
 
 Idle status
 -----------
@@ -346,10 +362,12 @@ releases after two edges of its clock. Minimum lengths:
 - A ``rst_cfg_n`` pulse aborts the AXI4-Lite transaction in progress (no
   ``B`` or ``R`` is sent for it) and returns the state registers to their
   reset values. Footprints keep flowing with the shadow copy that the core
-  holds. The release is latched by the core as an update request, which
-  copies the reset values and clears the cache. The slave accepts no write
-  until that sequence has finished, and a sequence that was running at the
-  reset finishes first. The cycle rule is given below.
+  holds. The core latches the release as an update request once it has
+  seen it, and that request's sequence copies the reset values and clears
+  the cache even if a second pulse begins before the sequence can start.
+  The slave accepts no write until that sequence has finished, and a
+  sequence that was running at the reset finishes first. The cycle rule is
+  given below.
 - Both resets together give the same state as a ``rst_core_n`` pulse
   followed by a ``rst_cfg_n`` pulse.
 - With both asserted, ``rst_core_n`` is released at the same edge as
@@ -398,6 +416,8 @@ results is transferred, or edge 8 if that comes earlier.
   with the old state like any other accepted up to edge 5.
 - With an empty pipeline at edge 8, the copy is made at edge 8 and the
   first footprint can be transferred at edge 10.
+- A write waiting at the slave is taken at the first ``clk_cfg`` edge from
+  ``c + 4``.
 - After the release, ``STATUS.UPDATE_BUSY`` reads 1 for a read whose
   address is taken at edge ``c + 1`` or earlier, and 0 from edge ``c + 2``
   on.
@@ -416,6 +436,19 @@ when the pin falls. For a write whose later handshake is at edge ``n``
 - If the write's sequence still runs at edge 5, the release's sequence
   starts right after its copy and ``req_ready`` stays low between the two.
   The second copy is made at least four edges after the first.
+
+A release is served when the pin is still high after edge 4, because the
+core sees it at edge 5 and latches it there. After a shorter high time the
+block acts as if the pin had stayed low.
+
+A latched release is served even if a second pulse begins before its
+sequence can start (for example while a write's sequence drains). Its
+sequence then follows the running one as above, copies the state
+registers, which hold their reset values during the pulse, and clears
+every cache line. A sequence serves every release that the core has seen
+by the edge at which it starts, and a release seen later gets a sequence
+of its own. The slave accepts no write until the sequence of the last
+release has finished.
 
 Where requests meet
 -------------------
@@ -457,8 +490,9 @@ Where requests meet
 (``MIN_LOD`` at 0x018 and ``STATUS.IDLE``), and every result is equal bit
 for bit to the other levels'. The fill protocol is unchanged: each request
 asks for one 256-byte line, its eight beats return in request order, and
-``fill_data_ready`` is high whenever ``rst_core_n`` is released. What the
-ports see differently follows from the cache of 128 lines:
+``fill_data_ready`` rises after a core reset as at the 16 KB levels (Fill
+request and fill data). What the ports see differently follows from the
+cache of 128 lines:
 
 - Fewer fill requests where a working set holds more than 64 and at most
   128 lines that the set function spreads evenly (specification, 32 KB

@@ -85,8 +85,8 @@ Degenerate direction
 
 If any direction component is NaN, or all three are zero after flushing,
 the footprint is degenerate: face 0, ``u = v = 2^19``, every derivative
-``du = dv = 0``. The rules below then give ``N = 1``, level 0 and a zero
-step. A degenerate footprint still returns one result.
+``du = dv = 0``. The rules below then give ``N = 1``, a zero step and the
+level for ``Lmin = 0``. A degenerate footprint still returns one result.
 
 Major axis and face
 ~~~~~~~~~~~~~~~~~~~
@@ -223,9 +223,12 @@ The level comes from the minor axis, rounded to nearest:
 
 - ``Lmin = 0``: level 0.
 - otherwise ``p = floor(log2(Lmin))``, ``r = 1`` if
-  ``floor(Lmin x 2^(19 - p)) >= 741456`` (that is, the minor length is at
-  least sqrt(2) x 2^p, with 741456 = ceil(sqrt(2) x 2^19)), else 0, and
-  ``level = p + r + SIZE_LOG2 - 24 + LOD_BIAS``.
+  ``floor(Lmin x 2^(19 - p)) >= 741456``, else 0, and
+  ``level = p + r + SIZE_LOG2 - 24 + LOD_BIAS``. For ``p`` up to 19,
+  ``r = 1`` exactly when the minor length is at least sqrt(2) x 2^p, with
+  741456 = ceil(sqrt(2) x 2^19). For larger ``p`` the floor drops low
+  bits, so ``Lmin = 1482911`` (``p = 20``) gives ``r = 0`` although it
+  exceeds sqrt(2) x 2^20.
 
 The level is then clamped to [0, ``LMAX``] with
 ``LMAX = min(LEVELS - 1, SIZE_LOG2)``, and from release 1.2 raised to
@@ -409,9 +412,12 @@ use four different tag banks. Its set is
 - ``set[0] = tx[1] ^ tx[3] ^ ty[2] ^ F[0] ^ F[2] ^ L[0]``
 - ``set[1] = tx[1] ^ tx[2] ^ ty[1] ^ ty[3] ^ F[1] ^ L[1]``
 
-so that tile strides of 2 and 4 along x, y or the diagonal spread over all
-four sets. The tag is the full 32-bit line address. A slot is
-``{tag bank, set, way}``, 6 bits.
+A run of four tiles of one face and level that lies within one block
+aligned to its span (4 x stride) reaches all four sets at a stride of 2
+along x, y or either diagonal, and at a stride of 4 along x or y. At a
+stride of 4 along a diagonal it reaches two (tiles (0,0), (4,4), (8,8) and
+(12,12) fall in sets 0, 3, 3 and 0). The tag is the full 32-bit line
+address. A slot is ``{tag bank, set, way}``, 6 bits.
 
 Banks
 ~~~~~
@@ -513,19 +519,29 @@ release of ``rst_cfg_n``:
 3. It copies the state into the shadow copy, and for an invalidate or a
    reset clears every valid bit. This is safe because every reference count
    is zero once drained.
-4. It raises ``req_ready`` again and reports the sequence finished.
+4. It reports the sequence finished and raises ``req_ready`` again. When
+   a release of ``rst_cfg_n`` is owed (below), that release's sequence
+   starts at once from step 2 instead, with ``req_ready`` still low.
 
 The handshake between the AXI4-Lite slave and the sequence is held by the
 core, and a ``clk_cfg`` reset does not clear it. The release of
-``rst_cfg_n`` is latched in the core as a request of its own, and the
-slave accepts no write until the core reports that this request's
-sequence has finished. A write is answered (B) only after a sequence that
-started after the write's data reached its register has finished. A
+``rst_cfg_n`` is latched in the core as a request of its own once the core
+has seen it, and is owed until a sequence serves it. It stays owed when a
+second ``rst_cfg_n`` pulse begins before its sequence can start, for
+example while a write's sequence drains. The two sequences then run back
+to back with ``req_ready`` low between them, and the release's sequence
+copies the state registers (their reset values while the second pulse
+lasts) and clears every valid bit. A sequence serves every release seen by
+the time it starts, and a release seen later gets a sequence of its own.
+The slave accepts no write until the core reports that the sequence of the
+last release has finished. A write is answered (B) only after a sequence
+that started after the write's data reached its register has finished. A
 footprint accepted after the B response therefore uses the new state, and
 one accepted before the core held ``req_ready`` low uses the old state.
 
 The exact cycle counts and the minimum reset lengths are given in the
-interface notes (amravati-tex interface, Resets).
+interface notes (amravati-tex interface, Update sequence timing and
+Resets).
 
 
 Idle status
@@ -1043,7 +1059,7 @@ The function meets this stride table, for every face and level:
      - start
      - sets reached
    * - along x, y, the diagonal or the anti-diagonal
-     - a multiple of the run's span (8 x stride) on each axis that moves
+     - the run lies within one block aligned to its span (8 x stride)
      - 8
    * - along x or y
      - any
@@ -1055,11 +1071,11 @@ The function meets this stride table, for every face and level:
 Eight sets from any start cannot be had at all three strides. A function
 that puts every run of 8 tiles at a stride of 2 into 8 sets must repeat
 every 16 tiles, and then a run at a stride of 4 visits only 4 of its
-values. The table therefore asks for 8 sets from aligned starts and bounds
-the rest. The released function's ``set[1:0]`` sees only ``tx[3]`` of a
-stride-8 run, so such a run would reach four sets. A short script checks
-the table on the model's set function (verification notes, 32 KB
-derivative).
+values. The table therefore asks for 8 sets from runs within an aligned
+block and bounds the rest. The released function's ``set[1:0]`` sees only
+``tx[3]`` of a stride-8 run, so such a run would reach four sets. A short
+script checks the table on the model's set function (verification notes,
+32 KB derivative).
 
 Texel ``(xi, yi)`` of a line lives in bank ``{xi[2], yi[0], xi[1]}`` as
 released, at word address ``{slot, yi[2]}``. Of the 128-bit word, the
