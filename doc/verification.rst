@@ -134,6 +134,34 @@ reaching the update sequence one edge late, ``req_ready`` was high at edge
 raised one edge late after every copy, it was low at ``c + 2``, and the
 first request after a core reset came at the ninth edge.
 
+A case can also mark a ``rst_cfg_n`` pulse alone that falls while a
+write's sequence is still draining, after ``n + 3``, with ``res_ready``
+held high. The write's copy ``c_w`` is then the edge of the last result of
+the footprints in flight when the pin falls, or ``n + 6`` if that is
+later. When the write's sequence still runs at edge 5, the interface notes
+(amravati-tex interface, Configuration reset alone) start the release's
+sequence right after that copy and make its copy at least four edges
+later, so ``req_ready`` can first be high at ``c_w + 6``. The bench
+checks that:
+
+- ``req_ready`` is low at every edge from the fall of the pin to
+  ``c_w + 5``, so no footprint is accepted in that window;
+- the first footprint accepted after ``c_w`` returns only after a fill
+  request for line 0, issued after its acceptance, because the release's
+  sequence has cleared the cache and line 0 is the only line of the reset
+  state.
+
+Its result and every other one are compared with the model as usual,
+with the texels that the L1 holds when the line is fetched. The run fails
+with a testbench error when the input is not the one meant: ``c_w`` at or
+before edge 5, the pin not low again at ``c_w``, ``res_ready`` not held
+high, or no footprint accepted after ``c_w`` by the end of the case. We
+saw each of these fail on a case file changed to break it. We also ran
+the bench on a copy of the RTL whose update sequence goes idle at the
+write's copy while the pin is low again. Both checks failed there, with
+``req_ready`` high at ``c_w + 2`` and ``c_w + 4``, and the footprints
+taken there hit line 0 and returned its old texels.
+
 Miss queue depth
 ~~~~~~~~~~~~~~~~
 
@@ -419,6 +447,32 @@ held back by the gate are presented from the fall on, so a request is
 presented in the first cycle after each reset. A register read or write
 can be presented in the first ``clk_cfg`` cycle after the release.
 
+Section 45 of ``test=resets`` builds a configuration release behind a
+draining write, twice, with ``res_ready`` held high and fills after a
+fixed latency with no gaps:
+
+- After both resets, a footprint on face 2 fills line 0 under the reset
+  state. The state is then written (``SIZE_LOG2`` 5, ``LEVELS`` 6,
+  ``MAX_ANISO`` 16, the six face bases apart), which keeps the line
+  valid. The line that the four footprints below need lies in another
+  set.
+- The L1 holds its fill data back, and four isotropic footprints on face
+  2 that all need one other line are accepted. A write of 0x00900000 to
+  ``FACE_BASE2`` follows, with ``AW`` and ``W`` together (edge ``n``).
+- ``rst_cfg_n`` falls in the cycle after edge ``n + 20``, so it is first
+  seen low at ``n + 22``, and the salt changes as it falls. The held line
+  is returned, with the new texels, once the pin rises.
+- A second pulse falls in the cycle in which the first of the four
+  results is taken, so it is low at the last of them, which is the
+  write's copy. The other three need no further fill and follow within a
+  few cycles.
+- Eight footprints on face 2 with the reset state are presented from the
+  first fall on. Their results carry the new texels of line 0.
+
+We hold the drain with the L1 and not with ``res_ready``, because the
+interface notes give no depth for the result FIFO, so with ``res_ready``
+low the write's copy cannot be found at the ports.
+
 
 Runs
 ----
@@ -491,9 +545,10 @@ signoff/amravati_tex.toml --only design,bench,coverage,mutants -j 2``).
        footprint and a register read in the first cycle after. A core
        reset while a write waits for its sequence, a core reset with fills
        held back, resets with the footprint FIFO full, a write in the
-       first cycle after each reset, and six configuration resets alone
+       first cycle after each reset, six configuration resets alone
        with footprints presented across the release and one taken at the
-       first edge after the copy.
+       first edge after the copy, and two configuration resets behind a
+       draining write with a second pulse low at the write's copy.
      - pass
      - 0.37
    * - ``test=resets,seed=2``
@@ -531,6 +586,19 @@ The times and the result of run 12 were taken before the set section of
 twelve runs passed with 2.3 s of simulation, 0.59 s of it in
 ``test=cache`` (``signoff run signoff/amravati_tex.toml --only
 lock,design,bench -j 4``), and they passed in the simulator too.
+
+With section 45 of ``test=resets``, on the RTL of commit db4b01d, the
+twelve runs passed at all seven levels: ``amravati_tex``,
+``amravati_tex_1g1``, ``amravati_tex_minlod``,
+``amravati_tex_1g1_minlod``, ``amravati_tex_compact``,
+``amravati_tex_compact_idle`` and ``amravati_tex_32kb`` (the same command
+with each level's configuration, the ECO and derivative levels from their
+patched copies). In each run of ``test=resets`` at every level, the
+section gave the same edges after the first release: the write's copy at
+edge 24, the second pulse first seen low at edge 22, ``req_ready`` high
+again from edge 30, and line 0 requested again at edge 64. In the
+simulator only ``test=resets`` was run with the section, with seeds 1 and
+2 on the main level, and both passed.
 
 Gate level
 ~~~~~~~~~~
@@ -618,8 +686,9 @@ bench's.
        minimum, a footprint in the first cycle, the first transfer at the
        eighth edge after a core reset and at two edges after the copy
        after a configuration reset, the state of each footprint by its
-       edge) and ``test=update`` (each reset in each cycle of the update
-       sequence).
+       edge, and a configuration release behind a draining write with a
+       second pulse at the write's copy) and ``test=update`` (each reset
+       in each cycle of the update sequence).
    * - 4
      - high
      - ``test=seams``: corner crossings in the first half, the second half
@@ -726,6 +795,12 @@ signoff/amravati_tex.toml --only coverage -j 4``, and
 held ways reaches the remaining arms of the way search, so the edge
 table's default is the only line and branch left. On commit aac4826 the
 same commands gave the figures above.
+
+With section 45 of ``test=resets``, on the RTL of commit db4b01d, the
+check passed with 1059 of 1060 lines and 592 of 593 branches (``signoff
+run signoff/amravati_tex.toml --only lock,design,bench,mutants,coverage -j
+4``). The edge table's default is again the only line and branch not
+reached. The ECO and derivative levels were not run for coverage.
 
 
 Mutants
@@ -919,6 +994,15 @@ The main level was run with ``signoff run signoff/amravati_tex.toml
 the figures of run 12 again, and no survivor of either draw has a case
 left to add.
 
+With section 45 of ``test=resets``, on the RTL of commit db4b01d, the
+default draw passed with 29 of 30 mutants over all modules caught (2
+others proved equivalent) and 18 of 20 in control logic, in the run named
+under Coverage. The survivors are the three equivalent ones of the main
+level's default draw, ``settle`` among them. The draw's other mutants in
+the update sequence were caught: the lost reset of the flag that holds a
+seen configuration release by ``test=resets,seed=1``, and ``finishing``
+inverted by ``test=iso,seed=1``. The second draw was not run.
+
 Not covered
 -----------
 
@@ -936,6 +1020,10 @@ Not covered
   ``req_ready`` low at edges 6 to 9 and the state of each footprint by
   its edge. ``STATUS.UPDATE_BUSY`` after that release is only polled, not
   timed.
+- A release behind a draining write is timed only with ``res_ready`` held
+  high and the drain held by a fill (section 45 of ``test=resets``). With
+  ``res_ready`` held low the write's copy cannot be found at the ports,
+  so the bench does not time that input.
 
 
 Unit benches and the reset check

@@ -382,7 +382,7 @@ class Program:
 
     def reset(self, kind, trigger=TRIGGER_CYCLES, parameter=0, extra=0, together=False,
               read_after=None, write_after=None, pre_view=None, comment=None, from_release=False,
-              first_edge=False):
+              first_edge=False, salt=None, fill_release=False, behind_write=False):
         """Emits a reset. Returns the change of a configuration reset, else None.
 
         After a configuration reset the registers hold their reset values.
@@ -391,15 +391,22 @@ class Program:
         configuration reset alone, from_release holds footprints back until
         the sixth edge after the release, and first_edge makes the bench
         require one at the first edge that req_ready allows after the copy.
+        A salt renders the texture again as the pin falls, with footprints in
+        flight, fill_release ends a hold of the fill data as the pin rises,
+        and behind_write makes the bench check the release behind the
+        sequence of a write that is still draining.
         """
         change = NO_CHANGE
+        if salt is not None:
+            self.salt = salt
         if kind in (RESET_CFG, RESET_BOTH):
             self.check_lines(self.registers, model.SamplerState())
             self.registers.reset()
             change = self.next_change()
             self.view_a = pre_view if pre_view is not None else self.view_b
             self.view_b = View(self.registers, self.salt)
-        flags = (1 if together else 0) | (16 if from_release else 0) | (32 if first_edge else 0)
+        flags = (1 if together else 0) | (16 if from_release else 0) | (32 if first_edge else 0) \
+            | (64 if salt is not None else 0) | (128 if fill_release else 0) | (256 if behind_write else 0)
         read_address = read_expected = 0
         if read_after is not None:
             flags |= 4
@@ -416,9 +423,11 @@ class Program:
             self.registers.write(write_address, write_data)
             write_change = self.next_change()
             self.commit_view()
-        self.emit(OP_RESET, [kind, trigger, parameter, change, flags, extra, read_address, read_expected,
-                             write_address, write_data, write_change],
-                  comment or "reset kind %d trigger %d" % (kind, trigger))
+        arguments = [kind, trigger, parameter, change, flags, extra, read_address, read_expected,
+                     write_address, write_data, write_change]
+        if salt is not None:
+            arguments.append(salt)
+        self.emit(OP_RESET, arguments, comment or "reset kind %d trigger %d" % (kind, trigger))
         return None if change == NO_CHANGE else change
 
     def confirm(self, change):
@@ -1149,6 +1158,70 @@ def build_resets(seed):
         program.confirm(change)
         program.read_all()
         traffic(2)
+        program.drain()
+
+    # Line 0 is filled under the reset state, and the state writes after it keep
+    # it. The L1 then holds back the one line of four footprints in flight, so
+    # the sequence of a write to FACE_BASE2 cannot drain. rst_cfg_n is first
+    # seen low at n + 22, and the texture is rendered again as it falls. The
+    # line returns as the pin rises, and a second pulse falls in the cycle of
+    # the first result, so the write's copy at the last result is made while
+    # the pin is low again. The first release must still be served after that
+    # copy, with its own copy at least four edges later, so the bench checks
+    # req_ready low from the first fall to five edges after the write's copy,
+    # and a fill request for line 0 before the result of the next footprint.
+    program.note(45, "rst_cfg_n behind a draining write, and a second pulse low at the write's copy")
+    program.knobs(valid=100, res_ready=100, fill_req_ready=100, latency_min=4, latency_max=4, beat_gap=0,
+                  axi_ready=100)
+    reset_state = model.SamplerState()
+    for variant in range(2):
+        change = program.reset(RESET_BOTH, TRIGGER_CYCLES, 0, together=True)
+        program.confirm(change)
+        filler = face_request(2, rng.random(), rng.random())
+        stale_lines = lines_of(filler, reset_state)
+        stale_sets = {(bank, set_index) for line, bank, set_index in stale_lines}
+        assert {line for line, bank, set_index in stale_lines} == {0}
+        program.request(filler)
+        program.drain()
+
+        values = {SIZE_LOG2: 5, LEVELS: 6, MAX_ANISO: 16}
+        values.update(distinct_bases(rng))
+        state = state_of(values)
+        program.program_state(values)
+        new_salt = rng.getrandbits(32)
+        in_flight = []
+        held_lines = None
+        while len(in_flight) < 4:
+            if held_lines is None:
+                centre = (rng.random(), rng.random())
+            words = random_face_footprint(rng, face=2, u=centre[0] + rng.uniform(-0.02, 0.02),
+                                          v=centre[1] + rng.uniform(-0.02, 0.02),
+                                          major=10 ** rng.uniform(-2.5, -1.6), ratio=1.0)
+            lines = lines_of(words, state)
+            if model.setup(words, state).count != 1 or len(lines) != 1:
+                continue
+            line, bank, set_index = next(iter(lines))
+            if held_lines is None and line != 0 and (bank, set_index) not in stale_sets:
+                held_lines = lines
+            if lines == held_lines:
+                in_flight.append(words)
+        program.emit(OP_FILL_HOLD, [1])
+        held_view = View(state, new_salt)
+        for words in in_flight:
+            program.request(words, view_a=held_view, view_b=held_view)
+        program.gate(True)
+
+        program.write(FACE_BASE0 + 4 * 2, 0x00900000, wait=False, order=3, may_abort=True)
+        second = program.change + 2
+        reset_view = View(reset_state, new_salt)
+        for index in range(8):
+            words = random_face_footprint(rng, face=2, major=10 ** rng.uniform(-2.5, -0.7))
+            program.request(words, change=second, view_a=reset_view, view_b=reset_view)
+        program.reset(RESET_CFG, TRIGGER_AFTER_WRITE, 20, salt=new_salt, fill_release=True, behind_write=True)
+        change = program.reset(RESET_CFG, TRIGGER_RES, 0, first_edge=True)
+        assert change == second
+        program.confirm(change)
+        program.read_all()
         program.drain()
     return program
 
