@@ -15,7 +15,7 @@ gds = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1_minlod/6_final.gds"
 # run lists them (ECO_EXCEPT).
 [frozen]
 start = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1/6_final.def"
-# start 119444 cells, final 119510; added 275 (8 flops); changed or gone 34 logic and 234 fill cells
+# start 121565 cells, final 121621; added 249 (8 flops); changed or gone 29 logic and 203 fill cells
 except = [
   "u_cfg.u_slave.min_lod_q\\[0\\]$_DFFE_PP_",
   "u_cfg.u_slave.min_lod_q\\[1\\]$_DFFE_PP_",
@@ -25,40 +25,35 @@ except = [
   "u_cfg.u_update.min_lod_q\\[1\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[2\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[3\\]$_SDFF_PP0_",
-  "_059240_",
-  "_059247_",
-  "_059248_",
-  "_059249_",
-  "_059250_",
-  "_059454_",
-  "_059455_",
-  "_059458_",
-  "_059459_",
-  "_059460_",
-  "_059464_",
-  "_059465_",
-  "_065635_",
-  "_065793_",
-  "_065928_",
-  "_067663_",
-  "_067664_",
-  "_068551_",
-  "_068552_",
-  "_068553_",
-  "_068554_",
-  "_068597_",
-  "_068601_",
-  "_068637_",
-  "_068640_",
-  "_068684_",
-  "_075921_",
-  "_075929_",
-  "_077360_",
-  "_077361_",
-  "_077362_",
-  "_077363_",
-  "hold7951",
-  "rebuffer1454",
+  "_065655_",
+  "_066122_",
+  "_066282_",
+  "_074725_",
+  "_074734_",
+  "_074741_",
+  "_074991_",
+  "_074993_",
+  "_074994_",
+  "_075103_",
+  "_075104_",
+  "_075105_",
+  "_075106_",
+  "_075804_",
+  "_080932_",
+  "_080934_",
+  "_080941_",
+  "_080953_",
+  "_080955_",
+  "_081048_",
+  "_081262_",
+  "_081263_",
+  "_081264_",
+  "_081265_",
+  "_081266_",
+  "_081267_",
+  "_081274_",
+  "hold6161",
+  "rebuffer1373",
 ]
 
 [[macro]]

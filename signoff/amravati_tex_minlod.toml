@@ -15,7 +15,7 @@ gds = "build/flow/orfs/results/asap7/amravati_tex/minlod/6_final.gds"
 # them (ECO_EXCEPT).
 [frozen]
 start = "build/flow/orfs/results/asap7/amravati_tex/base/6_final.def"
-# start 117462 cells, final 117501; added 254 (8 flops); changed or gone 38 logic and 223 fill cells
+# start 118390 cells, final 118469; added 278 (8 flops); changed or gone 30 logic and 231 fill cells
 except = [
   "u_cfg.u_slave.min_lod_q\\[0\\]$_DFFE_PP_",
   "u_cfg.u_slave.min_lod_q\\[1\\]$_DFFE_PP_",
@@ -25,44 +25,36 @@ except = [
   "u_cfg.u_update.min_lod_q\\[1\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[2\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[3\\]$_SDFF_PP0_",
-  "_073421_",
-  "_073429_",
-  "_073435_",
-  "_073436_",
-  "_073442_",
-  "_073443_",
-  "_073444_",
-  "_073445_",
-  "_073446_",
-  "_073447_",
-  "_073448_",
-  "_073449_",
-  "_073450_",
-  "_073451_",
-  "_073452_",
-  "_073658_",
-  "_076295_",
-  "_076300_",
-  "_076301_",
-  "_076302_",
-  "_076303_",
-  "_076304_",
-  "_076305_",
-  "_076351_",
-  "_080146_",
-  "_080147_",
-  "_080155_",
-  "_080156_",
-  "_081721_",
-  "_081726_",
-  "_081740_",
-  "_081741_",
-  "hold5785",
-  "hold6474",
-  "hold6490",
-  "rebuffer1938",
-  "rebuffer1939",
-  "rebuffer23",
+  "_069983_",
+  "_069984_",
+  "_069994_",
+  "_070202_",
+  "_070203_",
+  "_070204_",
+  "_070205_",
+  "_070234_",
+  "_070235_",
+  "_078245_",
+  "_078246_",
+  "_078265_",
+  "_078266_",
+  "_078269_",
+  "_078374_",
+  "_078464_",
+  "_078465_",
+  "_081064_",
+  "_083005_",
+  "_083180_",
+  "_083181_",
+  "_084962_",
+  "_084963_",
+  "hold5841",
+  "hold5879",
+  "hold5918",
+  "hold6541",
+  "hold7941",
+  "rebuffer1722",
+  "rebuffer3327",
 ]
 
 [[macro]]
