@@ -9,19 +9,19 @@ amravati_tex,bench_stride4_x_lines_in_flight,8
 amravati_tex,bench_stride4_y_lines_in_flight,8
 amravati_tex,bench_workload_from_ns,1591.5
 amravati_tex,bench_workload_to_ns,5415.5
-amravati_tex,cell_area_um2,9237.55
+amravati_tex,cell_area_um2,9402.53
 amravati_tex,core_area_um2,16058.8
 amravati_tex,die_area_um2,25250
 amravati_tex,excepted_endpoints,24
 amravati_tex,exceptions,11
-amravati_tex,hold_slack_ns,0.002871
+amravati_tex,hold_slack_ns,0.010577
 amravati_tex,max_delays_ns,13
 amravati_tex,period_ns,1
-amravati_tex,power_mw,63.2253
-amravati_tex,setup_slack_ns,0.036255
-amravati_tex,synth_cells,50247
-amravati_tex,timed_endpoints,49240
-amravati_tex,wire_length_um,320877
+amravati_tex,power_mw,63.4096
+amravati_tex,setup_slack_ns,0.047096
+amravati_tex,synth_cells,51090
+amravati_tex,timed_endpoints,49796
+amravati_tex,wire_length_um,327178
 amravati_tex_1g1,bench_fill_probes_per_cycle,0.7354
 amravati_tex_1g1,bench_iso_cycles_per_footprint,2
 amravati_tex_1g1,bench_quad_corner_lines_in_flight,16
@@ -32,19 +32,19 @@ amravati_tex_1g1,bench_stride4_x_lines_in_flight,8
 amravati_tex_1g1,bench_stride4_y_lines_in_flight,8
 amravati_tex_1g1,bench_workload_from_ns,1448.3
 amravati_tex_1g1,bench_workload_to_ns,4928.1
-amravati_tex_1g1,cell_area_um2,9495.66
+amravati_tex_1g1,cell_area_um2,9639.71
 amravati_tex_1g1,core_area_um2,16058.8
 amravati_tex_1g1,die_area_um2,25250
 amravati_tex_1g1,excepted_endpoints,24
 amravati_tex_1g1,exceptions,11
-amravati_tex_1g1,hold_slack_ns,0.009313
+amravati_tex_1g1,hold_slack_ns,0.009806
 amravati_tex_1g1,max_delays_ns,12.727
 amravati_tex_1g1,period_ns,0.909
-amravati_tex_1g1,power_mw,69.5066
-amravati_tex_1g1,setup_slack_ns,0.036826
-amravati_tex_1g1,synth_cells,52166
-amravati_tex_1g1,timed_endpoints,49792
-amravati_tex_1g1,wire_length_um,327130
+amravati_tex_1g1,power_mw,69.8182
+amravati_tex_1g1,setup_slack_ns,0.031011
+amravati_tex_1g1,synth_cells,54227
+amravati_tex_1g1,timed_endpoints,49796
+amravati_tex_1g1,wire_length_um,330727
 amravati_tex_1g1_minlod,bench_fill_probes_per_cycle,0.7354
 amravati_tex_1g1_minlod,bench_iso_cycles_per_footprint,2
 amravati_tex_1g1_minlod,bench_quad_corner_lines_in_flight,16
@@ -55,19 +55,19 @@ amravati_tex_1g1_minlod,bench_stride4_x_lines_in_flight,8
 amravati_tex_1g1_minlod,bench_stride4_y_lines_in_flight,8
 amravati_tex_1g1_minlod,bench_workload_from_ns,1448.3
 amravati_tex_1g1_minlod,bench_workload_to_ns,4928.1
-amravati_tex_1g1_minlod,cell_area_um2,9508.77
+amravati_tex_1g1_minlod,cell_area_um2,9652.35
 amravati_tex_1g1_minlod,core_area_um2,16058.8
 amravati_tex_1g1_minlod,die_area_um2,25250
 amravati_tex_1g1_minlod,excepted_endpoints,24
 amravati_tex_1g1_minlod,exceptions,11
-amravati_tex_1g1_minlod,hold_slack_ns,0.009774
+amravati_tex_1g1_minlod,hold_slack_ns,0.00938
 amravati_tex_1g1_minlod,max_delays_ns,12.727
 amravati_tex_1g1_minlod,period_ns,0.909
-amravati_tex_1g1_minlod,power_mw,69.5082
-amravati_tex_1g1_minlod,setup_slack_ns,0.037256
-amravati_tex_1g1_minlod,synth_cells,52076
-amravati_tex_1g1_minlod,timed_endpoints,49824
-amravati_tex_1g1_minlod,wire_length_um,328049
+amravati_tex_1g1_minlod,power_mw,69.8215
+amravati_tex_1g1_minlod,setup_slack_ns,0.030999
+amravati_tex_1g1_minlod,synth_cells,54564
+amravati_tex_1g1_minlod,timed_endpoints,49828
+amravati_tex_1g1_minlod,wire_length_um,331558
 amravati_tex_32kb,bench_fill_probes_per_cycle,0.7541
 amravati_tex_32kb,bench_iso_cycles_per_footprint,2
 amravati_tex_32kb,bench_quad_corner_lines_in_flight,16
@@ -80,19 +80,19 @@ amravati_tex_32kb,bench_stride4_x_lines_in_flight,8
 amravati_tex_32kb,bench_stride4_y_lines_in_flight,8
 amravati_tex_32kb,bench_workload_from_ns,1571.5
 amravati_tex_32kb,bench_workload_to_ns,5395.5
-amravati_tex_32kb,cell_area_um2,11332
+amravati_tex_32kb,cell_area_um2,11301.4
 amravati_tex_32kb,core_area_um2,37682.9
 amravati_tex_32kb,die_area_um2,38543.5
 amravati_tex_32kb,excepted_endpoints,24
 amravati_tex_32kb,exceptions,11
-amravati_tex_32kb,hold_slack_ns,0.008594
+amravati_tex_32kb,hold_slack_ns,0.010778
 amravati_tex_32kb,max_delays_ns,13
 amravati_tex_32kb,period_ns,1
-amravati_tex_32kb,power_mw,97.142
-amravati_tex_32kb,setup_slack_ns,0.030913
-amravati_tex_32kb,synth_cells,59443
-amravati_tex_32kb,timed_endpoints,63792
-amravati_tex_32kb,wire_length_um,488251
+amravati_tex_32kb,power_mw,97.0487
+amravati_tex_32kb,setup_slack_ns,0.039487
+amravati_tex_32kb,synth_cells,59371
+amravati_tex_32kb,timed_endpoints,63796
+amravati_tex_32kb,wire_length_um,493868
 amravati_tex_compact,bench_fill_probes_per_cycle,0.7354
 amravati_tex_compact,bench_iso_cycles_per_footprint,2
 amravati_tex_compact,bench_quad_corner_lines_in_flight,16
@@ -103,19 +103,19 @@ amravati_tex_compact,bench_stride4_x_lines_in_flight,8
 amravati_tex_compact,bench_stride4_y_lines_in_flight,8
 amravati_tex_compact,bench_workload_from_ns,1591.5
 amravati_tex_compact,bench_workload_to_ns,5415.5
-amravati_tex_compact,cell_area_um2,9498.7
+amravati_tex_compact,cell_area_um2,9487.22
 amravati_tex_compact,core_area_um2,14280
 amravati_tex_compact,die_area_um2,22997.6
 amravati_tex_compact,excepted_endpoints,24
 amravati_tex_compact,exceptions,11
-amravati_tex_compact,hold_slack_ns,0.010305
+amravati_tex_compact,hold_slack_ns,0.010262
 amravati_tex_compact,max_delays_ns,13
 amravati_tex_compact,period_ns,1
-amravati_tex_compact,power_mw,63.5406
-amravati_tex_compact,setup_slack_ns,0.040447
-amravati_tex_compact,synth_cells,51315
-amravati_tex_compact,timed_endpoints,49824
-amravati_tex_compact,wire_length_um,313986
+amravati_tex_compact,power_mw,63.3545
+amravati_tex_compact,setup_slack_ns,0.038268
+amravati_tex_compact,synth_cells,51093
+amravati_tex_compact,timed_endpoints,49828
+amravati_tex_compact,wire_length_um,317168
 amravati_tex_compact_idle,bench_fill_probes_per_cycle,0.7354
 amravati_tex_compact_idle,bench_iso_cycles_per_footprint,2
 amravati_tex_compact_idle,bench_quad_corner_lines_in_flight,16
@@ -126,19 +126,19 @@ amravati_tex_compact_idle,bench_stride4_x_lines_in_flight,8
 amravati_tex_compact_idle,bench_stride4_y_lines_in_flight,8
 amravati_tex_compact_idle,bench_workload_from_ns,1591.5
 amravati_tex_compact_idle,bench_workload_to_ns,5415.5
-amravati_tex_compact_idle,cell_area_um2,9498.7
+amravati_tex_compact_idle,cell_area_um2,9487.22
 amravati_tex_compact_idle,core_area_um2,14280
 amravati_tex_compact_idle,die_area_um2,22997.6
 amravati_tex_compact_idle,excepted_endpoints,24
 amravati_tex_compact_idle,exceptions,11
-amravati_tex_compact_idle,hold_slack_ns,0.010586
+amravati_tex_compact_idle,hold_slack_ns,0.008759
 amravati_tex_compact_idle,max_delays_ns,13
 amravati_tex_compact_idle,period_ns,1
-amravati_tex_compact_idle,power_mw,63.5438
-amravati_tex_compact_idle,setup_slack_ns,0.040437
-amravati_tex_compact_idle,synth_cells,51392
-amravati_tex_compact_idle,timed_endpoints,49828
-amravati_tex_compact_idle,wire_length_um,314428
+amravati_tex_compact_idle,power_mw,63.3579
+amravati_tex_compact_idle,setup_slack_ns,0.038268
+amravati_tex_compact_idle,synth_cells,51169
+amravati_tex_compact_idle,timed_endpoints,49832
+amravati_tex_compact_idle,wire_length_um,317708
 amravati_tex_minlod,bench_fill_probes_per_cycle,0.7354
 amravati_tex_minlod,bench_iso_cycles_per_footprint,2
 amravati_tex_minlod,bench_quad_corner_lines_in_flight,16
