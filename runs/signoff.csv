@@ -149,16 +149,16 @@ amravati_tex_minlod,bench_stride4_x_lines_in_flight,8
 amravati_tex_minlod,bench_stride4_y_lines_in_flight,8
 amravati_tex_minlod,bench_workload_from_ns,1591.5
 amravati_tex_minlod,bench_workload_to_ns,5415.5
-amravati_tex_minlod,cell_area_um2,9371.7
+amravati_tex_minlod,cell_area_um2,9415.15
 amravati_tex_minlod,core_area_um2,16058.8
 amravati_tex_minlod,die_area_um2,25250
 amravati_tex_minlod,excepted_endpoints,24
 amravati_tex_minlod,exceptions,11
-amravati_tex_minlod,hold_slack_ns,0.009983
+amravati_tex_minlod,hold_slack_ns,0.010198
 amravati_tex_minlod,max_delays_ns,13
 amravati_tex_minlod,period_ns,1
-amravati_tex_minlod,power_mw,63.2492
-amravati_tex_minlod,setup_slack_ns,0.037384
-amravati_tex_minlod,synth_cells,51315
-amravati_tex_minlod,timed_endpoints,49824
-amravati_tex_minlod,wire_length_um,324397
+amravati_tex_minlod,power_mw,63.4117
+amravati_tex_minlod,setup_slack_ns,0.047086
+amravati_tex_minlod,synth_cells,51431
+amravati_tex_minlod,timed_endpoints,49828
+amravati_tex_minlod,wire_length_um,328188
