@@ -48,14 +48,16 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # SPEED GRADE 1G1
 # The walker, setup and accumulator units hold the block's adder, divider and
 # product chains, which the released layout left 40 to 54 ps short at this
-# grade's clock. Their registers' paths get 40 ps less time here, so that
+# grade's clock. Their registers' paths get 30 ps less time here, so that
 # synthesis builds their carries as wider prefix networks, and the longest
 # effort recovers area elsewhere. With 80 ps the cells grew 2.6% and the
-# placed utilization passed the floorplan's 60%.
+# placed utilization passed the floorplan's 60%, and with 40 ps the mended
+# update sequence's RTL met the clock with 16 ps to spare in 1.4% more area
+# than with 30 ps, and its starting utilization passed 56%.
 set effort high
 if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "1g1"} {
   foreach unit {u_walker u_setup u_accum} {
-    set_path_margin 40 -to [get_cells $unit.*]
+    set_path_margin 30 -to [get_cells $unit.*]
   }
   set effort max
 }
