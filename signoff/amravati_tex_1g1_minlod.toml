@@ -15,7 +15,7 @@ gds = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1_minlod/6_final.gds"
 # run lists them (ECO_EXCEPT).
 [frozen]
 start = "build/1g1/flow/orfs/results/asap7/amravati_tex/1g1/6_final.def"
-# start 121565 cells, final 121621; added 249 (8 flops); changed or gone 29 logic and 203 fill cells
+# start 118839 cells, final 118885; added 240 (8 flops); changed or gone 27 logic and 214 fill cells
 except = [
   "u_cfg.u_slave.min_lod_q\\[0\\]$_DFFE_PP_",
   "u_cfg.u_slave.min_lod_q\\[1\\]$_DFFE_PP_",
@@ -25,35 +25,33 @@ except = [
   "u_cfg.u_update.min_lod_q\\[1\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[2\\]$_SDFF_PP0_",
   "u_cfg.u_update.min_lod_q\\[3\\]$_SDFF_PP0_",
-  "_065655_",
-  "_066122_",
-  "_066282_",
-  "_074725_",
-  "_074734_",
-  "_074741_",
-  "_074991_",
-  "_074993_",
-  "_074994_",
-  "_075103_",
-  "_075104_",
-  "_075105_",
-  "_075106_",
-  "_075804_",
-  "_080932_",
-  "_080934_",
-  "_080941_",
-  "_080953_",
-  "_080955_",
-  "_081048_",
-  "_081262_",
-  "_081263_",
-  "_081264_",
-  "_081265_",
-  "_081266_",
-  "_081267_",
-  "_081274_",
-  "hold6161",
-  "rebuffer1373",
+  "_070550_",
+  "_070551_",
+  "_070552_",
+  "_070910_",
+  "_070911_",
+  "_078303_",
+  "_078304_",
+  "_078808_",
+  "_078841_",
+  "_078842_",
+  "_078916_",
+  "_079008_",
+  "_079449_",
+  "_083600_",
+  "_084021_",
+  "_084023_",
+  "_084025_",
+  "_084026_",
+  "_084027_",
+  "_084028_",
+  "_084478_",
+  "_084479_",
+  "_088739_",
+  "hold7098",
+  "hold7145",
+  "hold7154",
+  "hold7165",
 ]
 
 [[macro]]
