@@ -32,19 +32,19 @@ amravati_tex_1g1,bench_stride4_x_lines_in_flight,8
 amravati_tex_1g1,bench_stride4_y_lines_in_flight,8
 amravati_tex_1g1,bench_workload_from_ns,1448.3
 amravati_tex_1g1,bench_workload_to_ns,4928.1
-amravati_tex_1g1,cell_area_um2,9639.71
+amravati_tex_1g1,cell_area_um2,9510.15
 amravati_tex_1g1,core_area_um2,16058.8
 amravati_tex_1g1,die_area_um2,25250
 amravati_tex_1g1,excepted_endpoints,24
 amravati_tex_1g1,exceptions,11
-amravati_tex_1g1,hold_slack_ns,0.009806
+amravati_tex_1g1,hold_slack_ns,0.009992
 amravati_tex_1g1,max_delays_ns,12.727
 amravati_tex_1g1,period_ns,0.909
-amravati_tex_1g1,power_mw,69.8182
-amravati_tex_1g1,setup_slack_ns,0.031011
-amravati_tex_1g1,synth_cells,54227
+amravati_tex_1g1,power_mw,69.764
+amravati_tex_1g1,setup_slack_ns,0.03275
+amravati_tex_1g1,synth_cells,51800
 amravati_tex_1g1,timed_endpoints,49796
-amravati_tex_1g1,wire_length_um,330727
+amravati_tex_1g1,wire_length_um,326705
 amravati_tex_1g1_minlod,bench_fill_probes_per_cycle,0.7354
 amravati_tex_1g1_minlod,bench_iso_cycles_per_footprint,2
 amravati_tex_1g1_minlod,bench_quad_corner_lines_in_flight,16
@@ -55,19 +55,19 @@ amravati_tex_1g1_minlod,bench_stride4_x_lines_in_flight,8
 amravati_tex_1g1_minlod,bench_stride4_y_lines_in_flight,8
 amravati_tex_1g1_minlod,bench_workload_from_ns,1448.3
 amravati_tex_1g1_minlod,bench_workload_to_ns,4928.1
-amravati_tex_1g1_minlod,cell_area_um2,9652.35
+amravati_tex_1g1_minlod,cell_area_um2,9522.88
 amravati_tex_1g1_minlod,core_area_um2,16058.8
 amravati_tex_1g1_minlod,die_area_um2,25250
 amravati_tex_1g1_minlod,excepted_endpoints,24
 amravati_tex_1g1_minlod,exceptions,11
-amravati_tex_1g1_minlod,hold_slack_ns,0.00938
+amravati_tex_1g1_minlod,hold_slack_ns,0.010629
 amravati_tex_1g1_minlod,max_delays_ns,12.727
 amravati_tex_1g1_minlod,period_ns,0.909
-amravati_tex_1g1_minlod,power_mw,69.8215
-amravati_tex_1g1_minlod,setup_slack_ns,0.030999
-amravati_tex_1g1_minlod,synth_cells,54564
+amravati_tex_1g1_minlod,power_mw,69.7667
+amravati_tex_1g1_minlod,setup_slack_ns,0.03275
+amravati_tex_1g1_minlod,synth_cells,52139
 amravati_tex_1g1_minlod,timed_endpoints,49828
-amravati_tex_1g1_minlod,wire_length_um,331558
+amravati_tex_1g1_minlod,wire_length_um,327495
 amravati_tex_32kb,bench_fill_probes_per_cycle,0.7541
 amravati_tex_32kb,bench_iso_cycles_per_footprint,2
 amravati_tex_32kb,bench_quad_corner_lines_in_flight,16
