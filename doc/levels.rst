@@ -103,8 +103,9 @@ open, and ``make handoff handoff-check`` built the hand-off views and
 passed their read-in check (run 13). Its layout is run 12's (final DEF MD5
 3998f039c76ae3c9f256cf90aeec887c). Later commits add the power figures per
 corner (``make power-corners``), the 1.1 GHz grade and documents, and the
-1.0 GHz layout stays byte for byte the released one (run 22 and every
-release run since).
+1.0 GHz layout stayed byte for byte the released one up to release 1.6
+(run 22 and every release run up to run 59). Release 1.7 lays it out
+again from the mended update sequence.
 
 - Closed: every target, the block's own 8 ps of hold at SS and FF in both
   modes, the four-state reset check on the routed netlist, and the
@@ -121,13 +122,13 @@ The 1.1 GHz grade (``SPEED_GRADE=1g1``, sign-off level
 ``clk_core`` and 1818 ps on ``clk_cfg``, with each functional port budget
 at the same share of the period and shift mode as released (specification,
 Speed grade 1.1 GHz). Every result of it lies under build/1g1. Without
-``SPEED_GRADE``, make builds the released 1.0 GHz block, and its final DEF
-is byte for byte the released one (MD5 3998f039c76ae3c9f256cf90aeec887c).
+``SPEED_GRADE``, make builds the 1.0 GHz block.
 
 The released layout missed setup at 909 ps by up to 54 ps, only inside the
 walker, setup and accumulator units (run 14). The grade's synthesis gives
-those three units 40 ps of extra setup margin, so that their carries are
-built wider, and uses its longest effort. The grade's die, pins, banks and
+those three units extra setup margin (40 ps up to release 1.6, 30 ps from
+release 1.7), so that their carries are built wider, and uses its longest
+effort. The grade's die, pins, banks and
 abstract equal 1.0's (``make footprint-check``). One ``make signoff
 SPEED_GRADE=1g1`` and the record run gave ``SIGNOFF PASS``, and every own
 check passed (run 18). The grade's flow then gained a buffer on the row
@@ -155,21 +156,21 @@ The faster grade costs 3.7 mW at SS for the block (3.2 mW of it the banks'
 faster rate), 7 points more SLVT cells and 1.5% more cell area, and its
 ``clk_cfg`` window at the top narrows to 14.5 ps early and 68.6 ps late.
 
-Known weaknesses of the grade:
+Known weaknesses of the grade, as of release 1.7 (run 64):
 
-- The grade's SS timing model needs 6.6 ps less setup at
-  ``fill_req_ready`` than flat timing, beyond the 5 ps tolerance, so the
-  grade's read-in check and its ECO level's fail there. It stands in
-  signoff/pending. The pin lies over the banks, 45 um from the nearest
-  row. 2.9 ps of it is the port's own delay, and we did not find the cause
-  of the rest (integration notes, Speed grades; run 21). An earlier 7.3 ps
-  at ``req_valid`` was cured by a buffer at the pin.
-- The grade's hold at FF is +8.7 ps, 0.7 ps over the block's own 8 ps.
+- The grade's hold at FF is +10.0 ps, 2.0 ps over the block's own 8 ps.
 - The walker loop's add at 1.1 GHz is a widened carry (fewer full adders
   and carry-skip blocks), not a full parallel-prefix tree. Synthesis stops
   widening once its margin is met (runs 15 to 18).
-- The grade's placement stands at 59.8%, 0.2 points under the floorplan's
-  bound, so a later change that adds cells to it must find area elsewhere.
+- The grade's placement stands at 59.9%, 0.1 points under the floorplan's
+  bound, and its starting utilization at 55.2% against 56%, so a later
+  change that adds cells to it must find area elsewhere. With 40 ps of
+  synthesis margin the mended RTL passed both bounds (runs, Release 1.7).
+- Up to release 1.6 the grade's SS model read 6.6 ps less setup at
+  ``fill_req_ready`` than flat timing, through the kit's full adders
+  (integration notes, Speed grades). On release 1.7's layout the model is
+  within 0.2 ps, but the cause in the model writer stands, and another
+  synthesis can bring it back.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -564,6 +565,46 @@ second draw's mutant survivors. Open: the read-in checks of the 1.1 GHz
 levels at ``fill_req_ready``, whose cause the port trace found and whose
 fix the integration notes give; the grade's layout stays as released. The
 figures through the banks remain estimates.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is commit 43c87b6. The update sequence keeps a
+configuration release that the core has seen owed until a sequence
+serves it, also when a second ``rst_cfg_n`` pulse begins first
+(specification, Sampler state and the update sequence). The change is in
+``tex_cfg_update``, which every level carries, so every level was laid
+out again from the RTL, and no layout of release 1.6 is kept. Four clean
+checkouts built the layouts and ran each level's sign-off with
+``--record`` and its own checks (runs 63 to 66), and the release
+sign-offs ran on the same builds (runs 67 to 69, runs, Release 1.7), but
+for the 1.1 GHz levels'.
+
+- Every level: ``SIGNOFF PASS``, with the release bars at five levels and
+  in the record runs of the two 1.1 GHz levels, whose release sign-offs
+  were not run. Final DEFs are listed in the record. The bench's ``test=resets`` covers the mended
+  case (verification notes, Resets).
+- Own checks: all pass but the read-in checks. At the 1.1 GHz grade,
+  synthesis of the mended RTL with 40 ps of extra margin built 1.4% more
+  area and failed the floorplan's starting utilization (56.0%, 54 +/- 2%),
+  so the grade's margin is now 30 ps (runs, Release 1.7).
+- Read-in checks: the reset pins fail on every level, now that they are
+  stated as misses (integration notes, Resets). ``fill_req_ready`` of
+  the 1.1 GHz levels is now within the tolerance (0.2 ps at SS, run 64),
+  on the grade's new synthesis; its path was not traced again. Every
+  other port outside the tolerance is pessimistic and listed.
+- The idle-status ECO was made again on the new derivative: its terms were
+  found again by simulation (scripts/idle_terms.py), its flop takes a leaf
+  that clocks registers, and a spare hold buffer stands ahead of its D. It
+  uses 22 spares against 21.
+- The minimum-level ECO was placed into both grades' new layouts by the
+  released scripts, and its frozen except lists follow the new layouts.
+
+Closed by this release: the dropped configuration release and the 1.1
+GHz levels' ``fill_req_ready`` model. Open: the reset pins' models on
+every level, in signoff/pending, and the 1.1 GHz levels' release
+sign-offs, which were not run. The figures through the banks remain
+estimates.
 
 
 Test streams

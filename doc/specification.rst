@@ -798,8 +798,10 @@ uncertainty and derate, 85 ps less than at 1.0 GHz. The released layout
 timed at the grade's clock missed setup by up to 54 ps, only on register
 paths inside the walker, setup and accumulator units and by under 30 ps
 in the filter and address unit. Synthesis of the grade therefore gives
-those three units' registers 40 ps of extra setup margin, so that their
-adds, subtracts and products get wider carry networks. The grade's cells
+those three units' registers extra setup margin, so that their adds,
+subtracts and products get wider carry networks. The margin is 30 ps from
+release 1.7: with 40 ps, synthesis of that release's RTL built 1.4% more
+area and the starting utilization passed 56%. The grade's cells
 may grow by at most 5% over 1.0's, because the core is fixed and placement
 must stay within the floorplan's utilization.
 

@@ -9,33 +9,35 @@ is in ps. Overflow is that of global routing once its extra iterations
 end. DRC counts the router's markers and, where the sign-off ran it, the
 deck's. Area is cells plus banks, from the flow's final report, or the
 sign-off's where it is marked so or where the whole sign-off ran. The
-pictures ``layout.png``, ``placement_units.png`` and ``clock_tree.png``
-are of run 12, written by ``make runs-picture``, and those ending in
-``_1g1`` are of the 1.1 GHz grade's run 21 (``make runs-picture
-SPEED_GRADE=1g1``). ``signoff.csv`` was written by the sign-off's
-``--record`` on run 08 for the 1.0 GHz block, and run 12's figures stayed
-within its 2%; its rows of ``amravati_tex_1g1`` were written on run 18.
+pictures are written by ``make runs-picture`` and the targets named below,
+and the last paragraph says which run each shows.
 Runs 14 to 18, 20, 21 and 23 are of the 1.1 GHz grade; their DRC counts
 the router's markers, and the sign-off's where it ran. Runs 24 to 26 are
-the minimum-level ECO on both grades' released layouts; ``eco_layout.png``
-and ``eco_layout_1g1.png`` are of run 26, with the added cells marked
-(``make eco-picture``). Runs 29 and 30 are of the compact derivative; the
-pictures ending in ``_compact`` are of run 30 (``make runs-picture
-spare-picture congestion-picture DERIVATIVE=compact``) and
-``congestion_compact_trial.png`` of run 29, and the derivative's rows of
-``signoff.csv`` were written by ``--record`` on run 30. Runs 34 to 36
-are of the derivative's idle-status ECO; ``idle_layout_compact.png`` is of
-run 34 (``make idle-picture DERIVATIVE=compact``), and its rows of
-``signoff.csv`` were written by ``--record`` on run 36. Runs 37 to 39 are
+the minimum-level ECO on both grades' released layouts (``make
+eco-picture`` marks the added cells). Runs 29 and 30 are of the compact
+derivative (``make runs-picture spare-picture congestion-picture
+DERIVATIVE=compact``). Runs 34 to 36 are of the derivative's idle-status
+ECO (``make idle-picture DERIVATIVE=compact``). Runs 37 to 39 are
 release 1.4's, on a new machine, and runs 40 and 41 sign off the
 minimum-level ECO levels against a reference that keeps the released
 gates. Runs 42 to 47 are of the 32 KB derivative. Runs 42 to 45 ran on the flow of 86f7a0c before
 it was committed, with the settings that their rows name. Runs 48 to 51
 are release 1.5's. Run 52 breaks release 1.0's power down and has a record
 only. Runs 53 to 58 lay the 32 KB derivative out again for its fill pin
-models; the pictures ending in ``_32kb`` are of run 58 (``make runs-picture
-congestion-picture DERIVATIVE=32kb``), and its rows of ``signoff.csv``
-were written by ``--record`` on run 58. Runs 59 to 62 are release 1.6's.
+models (``make runs-picture congestion-picture DERIVATIVE=32kb``). Runs
+59 to 62 are release 1.6's.
+
+Runs 63 to 66 lay every level out again with the mended update sequence,
+and runs 67 to 69 are release 1.7's sign-offs of those layouts, but for
+the 1.1 GHz levels', which were not run. The
+pictures are of these runs: ``layout.png``, ``placement_units.png``,
+``clock_tree.png`` and ``eco_layout.png`` of run 63, those ending in
+``_1g1`` of run 64, those ending in ``_compact`` and
+``idle_layout_compact.png`` of run 65, and those ending in ``_32kb`` of
+run 66, but for the congestion pictures: ``congestion_compact.png`` is of
+run 30, ``congestion_compact_trial.png`` of run 29 and
+``congestion_32kb.png`` of run 58. Every row of ``signoff.csv`` was written
+by ``--record`` on runs 63 to 66.
 
 .. list-table::
    :header-rows: 1
@@ -700,3 +702,73 @@ were written by ``--record`` on run 58. Runs 59 to 62 are release 1.6's.
      - 0
      - 22,567.8 (sign-off)
      - 26
+   * - 63
+     - 1.0 GHz block and its minimum-level ECO with the mended update sequence, clean clone of fe38beb, laid out again on 94d2152 (scan stitch takes clock inverters)
+     - ``make signoff`` with ``--record``: both PASS (the ECO level after its frozen except list, 834bc38); own checks pass; read-in checks fail at the reset pins only
+     - +47.1
+     - 0
+     - +10.6, +10.2 (ECO)
+     - 2
+     - 0
+     - 15,020.4 (sign-off)
+     - 27
+   * - 64
+     - 1.1 GHz grade and its ECO, clean clone of bf32a38 (30 ps of synthesis margin; the first layout on 94d2152 failed the floorplan's utilization)
+     - ``--record`` sign-offs and own checks: both PASS (the ECO level after its frozen except list, d3ebe5b), own checks pass; read-in checks fail at the reset pins only, with the integration notes' lists of run 64
+     - +32.8
+     - 0
+     - +10.0, +10.6 (ECO)
+     - 3
+     - 0
+     - 15,128.1 (sign-off)
+     - 27
+   * - 65
+     - compact derivative and its idle-status ECO, clean clone of fe38beb, laid out again on 94d2152, ECO on 9ad0192 (terms found again, register leaf, spare hold buffer)
+     - ``make signoff`` with ``--record``: both PASS; own checks pass; read-in checks fail at the reset pins only, with the integration notes' lists of run 65
+     - +38.3
+     - 0
+     - +10.3, +8.8 (ECO)
+     - 4
+     - 0
+     - 15,105.1 (sign-off)
+     - 27
+   * - 66
+     - 32 KB derivative, clean clone of fe38beb, laid out again on 94d2152
+     - ``make signoff`` with ``--record``: PASS (again after an out-of-memory kill); own checks pass; read-in check fails at the reset pins only
+     - +39.5
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 22,537.2 (sign-off)
+     - 27
+   * - 67
+     - release sign-offs of run 63's layouts, on bd00d93
+     - ``--release``: ``amravati_tex`` PASS (29 passed), ``amravati_tex_minlod`` PASS (29 passed)
+     - +47.1
+     - 0
+     - +10.6, +10.2 (ECO)
+     - 2
+     - 0
+     - 15,020.4 (sign-off)
+     - 27
+   * - 68
+     - release sign-offs of run 65's layouts, on bd00d93
+     - ``--release``: ``amravati_tex_compact`` PASS (28 passed), ``amravati_tex_compact_idle`` PASS (29 passed)
+     - +38.3
+     - 0
+     - +10.3, +8.8 (ECO)
+     - 4
+     - 0
+     - 15,105.1 (sign-off)
+     - 27
+   * - 69
+     - release sign-off of run 66's layout, on 5811d1f
+     - ``--release``: PASS (28 passed)
+     - +39.5
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 22,537.2 (sign-off)
+     - 27
