@@ -577,12 +577,10 @@ serves it, also when a second ``rst_cfg_n`` pulse begins first
 out again from the RTL, and no layout of release 1.6 is kept. Four clean
 checkouts built the layouts and ran each level's sign-off with
 ``--record`` and its own checks (runs 63 to 66), and the release
-sign-offs ran on the same builds (runs 67 to 69, runs, Release 1.7), but
-for the 1.1 GHz levels'.
+sign-offs ran on the same builds (runs 67 to 70, runs, Release 1.7).
 
-- Every level: ``SIGNOFF PASS``, with the release bars at five levels and
-  in the record runs of the two 1.1 GHz levels, whose release sign-offs
-  were not run. Final DEFs are listed in the record. The bench's ``test=resets`` covers the mended
+- Every level: ``SIGNOFF PASS`` with the release bars, final DEFs as
+  listed in the record. The bench's ``test=resets`` covers the mended
   case (verification notes, Resets).
 - Own checks: all pass but the read-in checks. At the 1.1 GHz grade,
   synthesis of the mended RTL with 40 ps of extra margin built 1.4% more
@@ -602,8 +600,7 @@ for the 1.1 GHz levels'.
 
 Closed by this release: the dropped configuration release and the 1.1
 GHz levels' ``fill_req_ready`` model. Open: the reset pins' models on
-every level, in signoff/pending, and the 1.1 GHz levels' release
-sign-offs, which were not run. The figures through the banks remain
+every level, in signoff/pending. The figures through the banks remain
 estimates.
 
 

@@ -1007,7 +1007,7 @@ The release 1.7 sign-offs, with this bench on every level's new layout,
 gave 96.7% of the mutants over all modules and 90% in control logic at
 ``amravati_tex`` and ``amravati_tex_minlod`` (run 67),
 ``amravati_tex_compact`` and ``amravati_tex_compact_idle`` (run 68) and
-both 1.1 GHz levels (their record runs, run 64), and 96.7% and 95% at
+both 1.1 GHz levels (run 70), and 96.7% and 95% at
 ``amravati_tex_32kb`` (run 69), with
 99.9% of lines and 99.8% of branches covered at each. The survivors are
 the equivalent ones named above.

@@ -161,7 +161,7 @@ comparisons of the abstracts passed: the 1.1 GHz grade's equals the
 1.0 GHz block's, each ECO level's equals its base, and both derivatives
 keep release 1.7's 1.0 GHz pin edges, layers and order.
 
-Runs 67 to 69: release sign-offs
+Runs 67 to 70: release sign-offs
 --------------------------------
 
 The release sign-offs ran ``signoff run ... --release`` on the same
@@ -176,14 +176,12 @@ configuration, and documents.
 - Run 68, on bd00d93: ``SIGNOFF PASS amravati_tex_compact: 28 passed`` and
   ``SIGNOFF PASS amravati_tex_compact_idle: 29 passed``.
 - Run 69, on 5811d1f: ``SIGNOFF PASS amravati_tex_32kb: 28 passed``.
+- Run 70, on 43c87b6: ``SIGNOFF PASS amravati_tex_1g1: 29 passed`` and
+  ``SIGNOFF PASS amravati_tex_1g1_minlod: 29 passed``.
 
 Each passed the record check against the rows of runs 63 to 66 and the
-block's own 8 ps of hold. The 1.1 GHz levels' release sign-offs were not
-run: their layouts came last (run 64), and two more sign-offs did not fit
-in the session beside the others, whose memory allows two at a time.
-Their record runs gave ``SIGNOFF PASS amravati_tex_1g1: 28 passed`` and
-``SIGNOFF PASS amravati_tex_1g1_minlod: 28 passed``, with nothing open. The mutant survivors in every run are the
-three equivalent ones of the verification notes (Mutants).
+block's own 8 ps of hold. The mutant survivors in every run are the three
+equivalent ones of the verification notes (Mutants).
 
 Final DEF checksums
 -------------------

@@ -28,8 +28,7 @@ models (``make runs-picture congestion-picture DERIVATIVE=32kb``). Runs
 59 to 62 are release 1.6's.
 
 Runs 63 to 66 lay every level out again with the mended update sequence,
-and runs 67 to 69 are release 1.7's sign-offs of those layouts, but for
-the 1.1 GHz levels', which were not run. The
+and runs 67 to 70 are release 1.7's sign-offs of those layouts. The
 pictures are of these runs: ``layout.png``, ``placement_units.png``,
 ``clock_tree.png`` and ``eco_layout.png`` of run 63, those ending in
 ``_1g1`` of run 64, those ending in ``_compact`` and
@@ -771,4 +770,14 @@ by ``--record`` on runs 63 to 66.
      - 2
      - 0
      - 22,537.2 (sign-off)
+     - 27
+   * - 70
+     - release sign-offs of run 64's layouts, on 43c87b6
+     - ``--release``: ``amravati_tex_1g1`` PASS (29 passed), ``amravati_tex_1g1_minlod`` PASS (29 passed)
+     - +32.8
+     - 0
+     - +10.0, +10.6 (ECO)
+     - 3
+     - 0
+     - 15,128.1 (sign-off)
      - 27
