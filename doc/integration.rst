@@ -4,10 +4,10 @@ amravati-tex integration notes
 These notes are for the GPU top team, which places 96 copies of
 ``amravati_tex``, one per shader cluster, along the cluster spines. Ports,
 registers and the rules at the ports are in the interface notes
-(amravati-tex interface, all sections). Figures below are from run 12, the
-signed-off layout (die 194.022 x 130.14 um), unless a figure names another
-run, and each names the script or report that gives it, so that they can be
-renewed on a later layout.
+(amravati-tex interface, all sections). Figures below are from run 63, the
+layout of the 1.0 GHz block (die 194.022 x 130.14 um), unless a figure names
+another run, and each names the script or report that gives it, so that they
+can be renewed on a later layout.
 
 Placement on the cluster spine
 ------------------------------
@@ -77,14 +77,14 @@ implant layers (LVT, SLVT) are blocked over the whole block as well.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off of run 12 counts 63.25 mW at TT on the testbench's workload run.
+Sign-off of run 63 counts 63.41 mW at TT on the testbench's workload run.
 Of this, 54.68 mW are the eight banks, each counted at its Liberty power
 plus the 4 mW a bank that the specification sets for IR drop
 (amravati-tex specification, Power), so about 6.8 mW a bank.
 
 The top's budget takes each bank at exactly 4 mW. ``make power-corners``
 (scripts/power_activity.py and scripts/power_corners.tcl) simulates the
-workload run on run 12's routed netlist, keeps the 3,824 cycles of the
+workload run on run 63's routed netlist, keeps the 3,824 cycles of the
 sustained window that the bench measures, and reports the cells' power at
 each corner in a session of its own, with the flow's SPEF. The banks are
 then added at 4 mW each:
@@ -98,36 +98,38 @@ then added at 4 mW each:
      - per instance, banks at 4 mW
      - 96 instances
    * - SS (0.63 V, 100 C)
-     - 8.79 mW
-     - 1.08 mW
-     - 40.8 mW
-     - 3.92 W
+     - 8.94 mW
+     - 1.10 mW
+     - 40.9 mW
+     - 3.93 W
    * - TT (0.7 V, 25 C)
-     - 9.49 mW
+     - 9.67 mW
      - 0.14 mW
-     - 41.5 mW
-     - 3.98 W
+     - 41.7 mW
+     - 4.00 W
    * - FF (0.77 V, 0 C)
-     - 12.39 mW
+     - 12.64 mW
      - 0.08 mW
-     - 44.4 mW
-     - 4.26 W
+     - 44.6 mW
+     - 4.29 W
 
 These are estimates. The banks have a typical view only and stand at the
 specification's planning figure, glitches are left out (no gate delays in
 the simulation), one SPEF serves all three corners, and the workload is
 mostly hits (23 line fills), so traffic with more misses draws more in the
 banks and the fill path. The kit's fast library is at 0 C, so no corner
-gives fast and hot leakage together. At TT the script agrees with the
-sign-off's figure to 0.1% when both average the whole run (63.32 against
-63.25 mW, banks counted as the sign-off counts them).
+gives fast and hot leakage together. On run 12 the script agreed with
+the sign-off's figure at TT to 0.1% when both averaged the whole run
+(63.32 against 63.25 mW, banks counted as the sign-off counts them). That
+comparison was not repeated on run 63.
 
-The static IR drop at the block's M9 supply pins is 5.75 mV on ``VDD`` and
-5.54 mV on ``VSS`` (sign-off, banks at Liberty power plus 4 mW). Sign-off
-computes it at 0.7 V, where it is 0.82% and 0.79%. Against the 0.63 V of
-SS it is 0.91% and 0.88%. The drops of the block and of the top add, so
-of the 3% a rail the top has about 2.1% of 0.63 V (13.1 mV on ``VDD``,
-13.4 mV on ``VSS``) left for its own grid down to the block's pins.
+The static IR drop at the block's M9 supply pins is 5.54 mV on ``VDD`` and
+5.22 mV on ``VSS`` (sign-off of run 63, banks at Liberty power plus 4 mW).
+Sign-off computes it at 0.7 V, where it is 0.79% and 0.75%. Against the
+0.63 V of SS it is 0.88% and 0.83%. The drops of the block and of the top
+add, so of the 3% a rail the top has about 2.1% of 0.63 V (13.4 mV on
+``VDD``, 13.7 mV on ``VSS``) left for its own grid down to the block's
+pins.
 
 Clocks and budgets
 ------------------
@@ -179,7 +181,7 @@ registers, because the port budgets count from it. The mean is midway
 between the early and late arrival with the block's 5% derates, over the
 rising-edge flops of each clock (the banks and the clock gates are no
 sinks of the tree). The spread is that of the late arrival at every flop
-and every bank clock pin. Run 12:
+and every bank clock pin. Run 63:
 
 .. list-table::
    :header-rows: 1
@@ -190,38 +192,38 @@ and every bank clock pin. Run 12:
      - late arrival at the flops (ps)
      - late arrival at the banks (ps)
    * - ``clk_core``, SS
-     - 195.3
-     - 178.5, 212.0
-     - 195.4 to 240.1
-     - 183.5 to 242.1
+     - 198.1
+     - 181.2, 214.9
+     - 197.2 to 240.1
+     - 196.0 to 237.0
    * - ``clk_cfg``, SS
-     - 121.4
-     - 111.1, 131.7
-     - 126.3 to 133.8
+     - 126.9
+     - 116.1, 137.7
+     - 134.0 to 140.3
      - no banks
    * - ``clk_core``, FF
-     - 116.2
-     - 107.1, 125.4
-     - 113.9 to 140.1
-     - 116.3 to 155.3
+     - 118.3
+     - 109.0, 127.7
+     - 117.8 to 142.8
+     - 123.7 to 157.0
    * - ``clk_cfg``, FF
-     - 71.7
-     - 66.2, 77.3
-     - 73.5 to 78.5
+     - 74.9
+     - 69.1, 80.7
+     - 78.9 to 83.4
      - no banks
 
-The means agree with the sign-off report of run 12 (195.3, 121.4, 116.2
-and 71.7 ps) within 0.05 ps. The project's own clock tree check gave, on
-the same layout at SS, 239.3 ps of insertion delay with 52.9 ps of skew
-over every register and bank clock pin of ``clk_core`` (run record "Run 12:
-make signoff from a clean checkout of db3244f").
+The means agree with the sign-off report of run 63 (198.1, 126.9, 118.3
+and 74.9 ps) within 0.02 ps. The project's own clock tree check gave, on
+the same layout at SS, 238.3 ps of insertion delay with 40.9 ps of skew
+over every register and bank clock pin of ``clk_core``
+(build/flow/checks/clock_tree_func.rpt of run 63).
 
 The offset that ``clk_cfg`` may have against ``clk_core`` at the block's
 pins follows from the worst paths between the two clocks. A ``clk_cfg``
 that arrives late by some amount adds it to the setup slack of paths from
 ``clk_core`` to ``clk_cfg`` and takes it from their hold slack, and the
 reverse for paths from ``clk_cfg`` to ``clk_core``. The slacks already
-hold the 30 ps setup and 8 ps hold uncertainty. Run 12:
+hold the 30 ps setup and 8 ps hold uncertainty. Run 63:
 
 .. list-table::
    :header-rows: 1
@@ -230,38 +232,39 @@ hold the 30 ps setup and 8 ps hold uncertainty. Run 12:
      - SS (ps)
      - FF (ps)
    * - ``clk_core`` to ``clk_cfg``, setup
-     - 297.0
-     - 369.4
+     - 312.8
+     - 377.4
    * - ``clk_core`` to ``clk_cfg``, hold
-     - 166.2
-     - 84.3
+     - 163.0
+     - 85.3
    * - ``clk_cfg`` to ``clk_core``, setup
-     - 537.9
-     - 748.8
+     - 589.6
+     - 777.4
    * - ``clk_cfg`` to ``clk_core``, hold
-     - 49.8
-     - 12.4
+     - 61.5
+     - 15.3
    * - ``clk_cfg`` may arrive after ``clk_core`` by at most
-     - 166.2
-     - 84.3
+     - 163.0
+     - 85.3
    * - ``clk_cfg`` may arrive before ``clk_core`` by at most
-     - 49.8
-     - 12.4
+     - 61.5
+     - 15.3
 
 Both limits come from hold paths. The early one is the copy of the face
 bases from the AXI4-Lite slave into the core's shadow copy
-(``u_cfg.u_slave.g_face[3].base[17]`` to ``u_cfg.u_update.face_base_q[113]``
-at SS, ``u_cfg.u_slave.g_face[3].base[30]`` to
-``u_cfg.u_update.face_base_q[126]`` at FF). The late one is the update
-sequence's flag that the sequence after a configuration reset has
-finished, into the slave's write readies (``u_cfg.u_update.link_q`` to
-``u_cfg.u_slave.wready_q`` at SS and to ``u_cfg.u_slave.awready_q`` at FF).
-The top must therefore keep ``clk_cfg`` between 12.4 ps early and 84.3 ps
-late against ``clk_core`` at the block's pins.
+(``u_cfg.u_slave.g_face[2].base[0]`` to ``u_cfg.u_update.face_base_q[64]``
+at both corners). The late one differs between the corners. At SS it is
+the update sequence's flag that the sequence after a configuration reset
+has finished, into the slave's write ready (``u_cfg.u_update.link_q`` to
+``u_cfg.u_slave.wready_q``). At FF it is the sequence's flag that a write
+has been copied, into the slave's write request (``u_cfg.u_update.done_q``
+to ``u_cfg.u_slave.request_q``). The top must therefore keep ``clk_cfg``
+between 15.3 ps early and 85.3 ps late against ``clk_core`` at the
+block's pins.
 
-Sign-off's timing facts of run 12 (the worst path at every end) give the
-same hold slack from ``clk_cfg`` to ``clk_core`` (49.8 and 12.4 ps) and the
-same setup slack from ``clk_core`` to ``clk_cfg`` (297.0 and 369.4 ps, a
+Sign-off's timing facts of run 63 (the worst path at every end) give the
+same hold slack from ``clk_cfg`` to ``clk_core`` (61.5 and 15.3 ps) and the
+same setup slack from ``clk_core`` to ``clk_cfg`` (312.8 and 377.4 ps, a
 lockup latch into the ``clk_cfg`` chain segment). The other two paths end
 where a path within one clock is worse, so that list does not show them,
 and they come from the flat timing of the hand-off views.
@@ -270,8 +273,8 @@ The worst hold need of each interface at FF, from the FF model, is the
 time after the ``clk_core`` or ``clk_cfg`` edge at the block's pin for
 which an input must be held, with the block's derates, a BUFx4 driver
 and no uncertainty. The minimum input delays of the constraints (the early
-arrival, 107.1 ps on ``clk_core`` and 66.2 ps on ``clk_cfg``) count
-against it. Run 12:
+arrival, 109.0 ps on ``clk_core`` and 69.1 ps on ``clk_cfg``) count
+against it. Run 63:
 
 .. list-table::
    :header-rows: 1
@@ -280,23 +283,23 @@ against it. Run 12:
      - hold need at FF (ps)
      - worst port
    * - footprint request
-     - 86.7
-     - ``req_ddy_y[2]``
+     - 89.1
+     - ``req_dir_x[0]``
    * - result
-     - 75.0
+     - 78.4
      - ``res_ready``
    * - fill request
-     - 66.5
+     - 78.5
      - ``fill_req_ready``
    * - fill data
-     - 89.1
-     - ``fill_data_beat[38]``
+     - 90.5
+     - ``fill_data_beat[211]``
    * - AXI4-Lite
-     - 47.9
-     - ``axi_wdata[20]``
+     - 49.5
+     - ``axi_wdata[1]``
    * - scan
-     - 88.7
-     - ``scan_in[7]``
+     - 88.5
+     - ``scan_in[0]``
 
 Addresses
 ---------
@@ -353,6 +356,64 @@ In the constraints each reset pin is bounded by one period of its own
 clock from the pin (``set_max_delay`` without clock latency), and its
 removal at the pin is not timed.
 
+The timing models do not carry that bound. They time each reset pin as a
+recovery check against its clock at the block's pin, which takes the
+clock's insertion delay off the need, so the model lets the pin fall
+later than the bound allows. The setup figures at the reset pins from the
+read-in check of each level are below, each as model and flat timing in
+ps. The flat figure is the time before the edge of the clock at the
+block's pin by which the pin must fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run)
+     - SS, ``rst_core_n``
+     - SS, ``rst_cfg_n``
+     - FF, ``rst_core_n``
+     - FF, ``rst_cfg_n``
+   * - ``amravati_tex`` (63)
+     - -141.5, 47.2
+     - -90.2, 21.9
+     - -88.5, 25.2
+     - -57.4, 10.7
+   * - ``amravati_tex_minlod`` (63)
+     - -141.5, 47.2
+     - -90.2, 21.8
+     - -88.5, 25.2
+     - -57.5, 10.7
+   * - ``amravati_tex_1g1`` (64)
+     - -73.2, 102.1
+     - -93.2, 19.2
+     - -49.6, 53.3
+     - -58.7, 8.5
+   * - ``amravati_tex_1g1_minlod`` (64)
+     - -72.6, 102.7
+     - -93.4, 19.2
+     - -49.3, 53.6
+     - -58.8, 8.5
+   * - ``amravati_tex_compact`` (65)
+     - -130.2, 53.6
+     - -88.0, 21.9
+     - -79.5, 28.7
+     - -55.1, 10.8
+   * - ``amravati_tex_compact_idle`` (65)
+     - -130.1, 53.8
+     - -88.0, 21.9
+     - -79.4, 28.8
+     - -55.1, 10.8
+   * - ``amravati_tex_32kb`` (66)
+     - -142.4, 45.2
+     - -72.5, 19.1
+     - -84.8, 25.1
+     - -46.0, 9.4
+
+The read-in check therefore fails at both reset pins on every level, and
+these misses stand in signoff/pending. A top that times the block from
+its models must keep the bound itself: each reset net must reach its pin
+at least the flat figure before the edge of its clock at the pin, or be
+timed from the netlist and SPEF.
+
 Test
 ----
 
@@ -370,22 +431,23 @@ Speed grade 1.1 GHz). Both have the same die, pins, pin order, bank places
 and supply pins, and the same module name, so the top places either grade
 in the same slot and reads the other grade's views in place of the first.
 ``make footprint-check`` compares the two grades' final DEFs and abstracts
-and passes only if they are equal. Each grade's views are built by ``make
-handoff SPEED_GRADE=1g0`` (build/handoff) or ``SPEED_GRADE=1g1``
-(build/1g1/handoff), with the same file names. A cluster must use one
+and passes only if they are equal, as it does on runs 63 and 64. Each
+grade's views are built by ``make handoff SPEED_GRADE=1g0``
+(build/handoff) or ``SPEED_GRADE=1g1`` (build/1g1/handoff), with the same
+file names. A cluster must use one
 grade's netlist, models, parasitics and constraints together.
 
 The top takes the grade's periods and port budgets from the grade's
 constraints. Everything else above holds for both grades: the clock
 relation, insertion delay and skew limits, the reset rules and the
-routing over the block. Figures of the 1.1 GHz grade are from run 21:
+routing over the block. Figures of the 1.1 GHz grade are from run 64:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - 1.0 GHz (run 12)
-     - 1.1 GHz (run 21)
+     - 1.0 GHz (run 63)
+     - 1.1 GHz (run 64)
    * - ``clk_core``, ``clk_cfg`` period
      - 1000, 2000 ps
      - 909, 1818 ps
@@ -396,37 +458,47 @@ routing over the block. Figures of the 1.1 GHz grade are from run 21:
      - 1000, 2000 ps
      - 909, 1818 ps
    * - ``clk_core`` mean arrival, SS and FF
-     - 195.3, 116.2 ps
-     - 191.1, 114.7 ps
+     - 198.1, 118.3 ps
+     - 196.5, 116.3 ps
    * - ``clk_cfg`` mean arrival, SS and FF
-     - 121.4, 71.7 ps
-     - 128.5, 75.4 ps
+     - 126.9, 74.9 ps
+     - 128.5, 75.6 ps
    * - ``clk_core`` insertion delay and skew at SS, every register and
        bank pin (own check)
-     - 239.3, 52.9 ps
-     - 221.4, 26.4 ps
+     - 238.3, 40.9 ps
+     - 244.9, 48.1 ps
    * - ``clk_cfg`` may arrive late, early against ``clk_core`` (FF)
-     - 84.3, 12.4 ps
-     - 68.6, 14.5 ps
+     - 85.3, 15.3 ps
+     - 84.9, 18.6 ps
    * - hold need at FF: request, result, fill request, fill data,
        AXI4-Lite, scan
-     - 86.7, 75.0, 66.5, 89.1, 47.9, 88.7 ps
-     - 85.5, 74.7, 78.1, 87.7, 50.4, 82.4 ps
+     - 89.1, 78.4, 78.5, 90.5, 49.5, 88.5 ps
+     - 87.5, 69.2, 76.3, 88.8, 50.1, 85.7 ps
    * - power on the sustained workload, banks at full rate
      - 4 mW a bank
      - 4.4 mW a bank
 
-The window for ``clk_cfg`` is narrower at the faster grade: the top must
-keep it between 14.5 ps early and 68.6 ps late against ``clk_core`` at
-the block's pins, at FF, from the same two hold paths as at 1.0 GHz. A top
-that takes both grades keeps the window of the 1.1 GHz grade, which lies
-inside the 1.0 GHz one.
+At FF the top must keep ``clk_cfg`` between 18.6 ps early and 84.9 ps
+late against ``clk_core`` at the block's pins at this grade (53.9 ps early
+and 168.1 ps late at SS). Both limits come from hold paths of the same
+kinds as at 1.0 GHz. The early one is the copy of the face bases into the
+core's shadow copy (``u_cfg.u_slave.g_face[0].base[0]`` to
+``u_cfg.u_update.face_base_q[0]``), and the late one is the update
+sequence's flag that a write has been copied, into the slave's write
+response (``u_cfg.u_update.done_q`` to ``u_cfg.u_slave.bvalid_q``), at
+both corners. Neither grade's window lies inside the other's, so a top
+that takes both grades keeps the tighter limit on each side: at FF
+between 15.3 ps early (1.0 GHz) and 84.9 ps late (1.1 GHz), and at SS
+between 53.9 ps early (1.1 GHz) and 163.0 ps late (1.0 GHz).
 
 Ports outside the models' tolerance, 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 21, from ``make handoff-check SPEED_GRADE=1g1``. As at 1.0 GHz, a port
-outside the tolerance that is not in this list fails the check.
+Run 64, from ``make handoff-check SPEED_GRADE=1g1``, against its sign-off
+figures. Flat timing is within 0.3 ps of the sign-off's in both modes at
+SS and FF. As at 1.0 GHz, a port outside the tolerance that is not in
+this list fails the check. Every row is pessimistic: the model asks for
+more setup or hold than flat timing needs.
 
 .. list-table::
    :header-rows: 1
@@ -436,56 +508,50 @@ outside the tolerance that is not in this list fails the check.
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
-     - setup
-     - Model -121.0 ps, flat 53.8 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the 1.0 GHz grade).
+     - ``axi_araddr[2]``
+     - hold
+     - Model 43.0 ps, flat 31.9 ps, 11.2 ps pessimistic. Not traced.
    * - SS
-     - ``rst_cfg_n``
-     - setup
-     - Model -86.7 ps, flat 21.4 ps, for the same reason.
+     - ``axi_araddr[3]``
+     - hold
+     - Model 30.5 ps, flat 25.1 ps, 5.5 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[5]``
+     - hold
+     - Model 38.1 ps, flat 27.0 ps, 11.2 ps pessimistic. Not traced.
    * - FF
-     - ``rst_core_n``
+     - ``axi_araddr[5]``
      - setup
-     - Model -76.6 ps, flat 29.8 ps, for the same reason.
+     - Model 103.5 ps, flat 96.9 ps, 6.5 ps pessimistic. Not traced.
    * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -53.2 ps, flat 10.1 ps, for the same reason.
+     - ``axi_araddr[2]``
+     - hold
+     - Model 31.9 ps, flat 25.0 ps, 6.9 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[5]``
+     - hold
+     - Model 30.5 ps, flat 24.1 ps, 6.4 ps pessimistic. Not traced.
 
-``fill_req_ready`` at SS lies outside the tolerance and is not in the
-list, so the grade's read-in check fails there. It is an open item of the
-grade and of its ECO level (signoff/pending). The model reads setup
-129.5 ps against 136.1 ps flat, 6.6 ps optimistic. The port trace
-(runs 53 to 58: the port's path through the model, flat, and flat from
-the model's own pin slews, ``make handoff-trace``) found the cause inside
-the block. The path runs through four
-of the kit's full adders in the request queue's count, and at each one
-through the arc from its ``CON`` output to its ``SN`` output. Flat timing
-follows that arc, but the model writer drops arcs that start at an
-output, so its setup table is 6.9 ps short of flat timing from the same
-pin slews, and with that arc turned off in flat timing the two agree
-within 1 ps. The port's wire adds nothing: the model's driver into the
-lumped net (14.3 ps) and its table's wire from the pin together equal the
-driver into the routed net in flat timing (17.2 ps). The fix is the one
-that closed the same port on the 32 KB derivative: the full adders
-between the input ports and their first registers taken apart into gates
-whose arcs all start at inputs. The grade's layout stays as released, so
-the item stays open. At the grade's budget of 455 ps the port keeps 80.1
-ps of setup slack in flat timing at SS, and at FF the model is within 1.6
-ps. The top should time this port from the netlist and SPEF, or keep 7 ps
-of margin on it when it reads the model.
+``fill_req_ready`` lies within the tolerance on run 64. Its model agrees
+with flat timing within 0.2 ps at both corners (setup at SS 168.6 ps
+against 168.5 ps). The port needs watching on later layouts of the grade.
+On the layout of run 21 its model read setup 6.6 ps optimistic at SS, and
+the port trace (runs 53 to 58, ``make handoff-trace``) found the path
+through four of the kit's full adders in the request queue's count, and
+at each one through the arc from its ``CON`` output to its ``SN`` output,
+which flat timing follows and the model writer drops. The grade keeps
+those full adders (only the 32 KB derivative takes apart the full adders
+between the input ports and their first registers), and the path of run
+64 was not traced. If the port comes outside the tolerance again, the
+read-in check fails there.
 
 At the grade, an input whose loads lie more than 20 um further from its
 pin than the nearest row has a buffer on that row (``req_valid``,
 ``res_ready``, ``fill_data_valid`` and ``scan_mode``). Without it,
 ``req_valid`` drove 22.4 fF of wire into the core from the pin, and its
 model was up to 7.3 ps away from flat timing. The 1.0 GHz block has no
-such buffers, and its ``req_valid`` pin carries 15.1 fF of wire, with the
-model within 4.6 ps of flat timing. ``axi_araddr[2]``, listed at
-1.0 GHz, is within the tolerance at this grade.
+such buffers, and on run 63 its ``req_valid`` net carries 12.8 fF, with
+the model within 2.9 ps of flat timing.
 
 Minimum-level ECO (release 1.2)
 -------------------------------
@@ -504,11 +570,14 @@ What stays for the top:
 
 - The die, the pins and their order, the bank places, the supply pins and
   the abstract. ``make eco-footprint-check`` compares the ECO's final DEF
-  and abstract with the released grade's.
+  and abstract with the released grade's, and finds them equal on runs 63
+  and 64.
 - Placement and the clock trees: no released cell moved, and no clock
   buffer was added or moved. The new flops hang on the existing gated clock
-  nets of their groups, so the clock figures of the released grade stand
-  (figures of the ECO layouts below).
+  nets of their groups, so the clock figures of the released grade stand.
+  The read-in check of each ECO level (runs 63 and 64) finds the same late
+  arrivals at the flops and banks as on its grade within 0.6 ps, over 4
+  more flops of each clock.
 - The supply mesh on M8, V8 and M9, the port budgets, the reset rules and
   the clock relation.
 
@@ -518,8 +587,10 @@ What changes:
   that reads 0x018 to tell releases apart sees ``SLVERR`` on 1.0 and 1.1.
 - The netlist, the SPEF and the timing models. The top must take all four
   views of one ECO level together, with its constraints.
-- The Liberty arcs at the AXI4-Lite ports (below, from ``make eco-arcs``
-  on the views of run 26). The arcs of every other port stay within 1 ps.
+- The Liberty arcs at the AXI4-Lite ports and at ``req_ready``,
+  ``res_valid`` and ``fill_data_ready`` (below, from ``make eco-arcs`` on
+  the views of runs 63 and 64, and from the same script over every port).
+- The window for ``clk_cfg`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -528,42 +599,92 @@ What changes:
      - 1.0 GHz ECO, SS and FF (ps)
      - 1.1 GHz ECO, SS and FF (ps)
    * - ``axi_araddr``, setup
-     - -24.9 to +32.4, -4.7 to +27.6
-     - -12.6 to +28.8, -2.4 to +20.9
+     - -19.0 to +23.8, -10.2 to +9.6
+     - -13.3 to +66.6, -5.4 to +40.8
    * - ``axi_araddr``, hold
-     - -36.8 to +16.2, -18.3 to +7.6
-     - -22.4 to +15.1, -10.0 to +11.0
+     - -11.7 to +25.9, -6.7 to +15.4
+     - -9.6 to +22.1, -5.7 to +12.7
    * - ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
        clock to output
-     - up to +56.7, up to +23.0
-     - up to +73.2, up to +35.7
+     - up to +10.2, up to +6.3
+     - up to +70.8, up to +46.8
    * - ``axi_rvalid``, ``axi_bresp``, clock to output
-     - up to +30.4, up to +14.5
-     - up to +5.6, up to +2.7
-   * - ``axi_bready``, ``axi_wdata``, ``axi_wstrb``, setup and hold
-     - within 2.1
-     - within 3.8, ``axi_bready`` hold up to +13.2 at SS
-   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_arvalid``, ``axi_rdata``
-     - within 1
-     - within 1
+     - up to +5.0, up to +3.0
+     - up to +10.2, up to +4.9
+   * - ``axi_bready``, setup and hold
+     - hold up to +15.9, up to +8.1
+     - within 5.5, within 2.7
+   * - ``axi_wdata``, ``axi_wstrb``, setup and hold
+     - within 2.3, within 1.0
+     - within 6.6, within 2.9
+   * - ``axi_rdata``, clock to output
+     - within 0.4, within 0.2
+     - up to +17.8, up to +0.5
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_arvalid``, ``axi_wvalid``,
+       ``axi_rready``, ``axi_rresp``
+     - within 0.6, within 0.3
+     - within 0.7, within 0.3
+   * - ``req_ready``, ``res_valid``, clock to output
+     - up to +26.4, up to +12.3
+     - within 0.1, within 0.1
+   * - ``fill_data_ready``, clock to output
+     - up to +26.6, up to +12.5
+     - up to +40.1, up to +18.8
+   * - every other port, but the minimum period of ``clk_cfg``
+     - within 0.3, within 0.5
+     - within 0.6, within 0.4
+
+Each figure is the change of a Liberty table from the grade's views to the
+ECO's, over every point of the table. Some tables have another size in
+the ECO's model, and the script gives no figure for them: at FF the
+falling clock-to-output tables of ``axi_awready`` and ``fill_data_ready``
+at 1.0 GHz, and at 1.1 GHz one clock-to-output table each of
+``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid`` and
+``axi_rdata[12]`` at SS and of ``axi_arready``, ``axi_wready``,
+``axi_bvalid`` and ``axi_bresp[1]`` at FF. Their figures above come from
+the other tables of those ports. The model of ``clk_cfg`` also gives a
+longer minimum period (891.3 against 812.6 ps at 1.0 GHz, 943.6 against
+868.9 ps at 1.1 GHz, both at SS), far below the period.
 
 ``axi_araddr`` now feeds the ECO's read decode of 0x018 into ``rdata_q``
-and ``rresp_q``, so its setup and hold arcs move both ways. The ready,
-valid and response outputs are slower because the ECO's new logic reads
-the configuration clock's reset gating, whose net also drives the gates
-in front of those ports: at 1.0 GHz it carries 7 new loads beside its 22.
-Every AXI4-Lite port still meets its 800 ps budget (727 ps at the grade)
-in the ECO levels' sign-off, but a top that timed these ports from the
-release's models must read the new ones.
+and ``rresp_q``, so its setup and hold arcs move both ways. The ready and
+``axi_bvalid`` outputs of the AXI4-Lite port are slower because the ECO's
+new logic reads the configuration clock's reset gating, whose net also
+drives the gates in front of those ports. In the same way the core's
+ready and valid outputs follow the core's reset gating, which the ECO's
+shadow flops read. At 1.0 GHz (run 63) the first net carries 3 new loads
+beside its 31 and the second 4 new loads beside its 8. At 1.1 GHz (run
+64) the first carries 16 new loads beside its 4, driven by a single
+INVx1, and the second 4 new loads beside its 1, ahead of the buffers that
+drive ``fill_data_ready``. The other changes (``axi_rvalid``,
+``axi_bresp``, ``axi_bready``, ``axi_rdata``, ``axi_wdata``) were not
+traced. Every port still meets its budget in the ECO levels' sign-offs of
+runs 63 and 64, but a top that timed these ports from the grade's models
+must read the new ones.
+
+The read-in check of the 1.0 GHz ECO on run 63 gives ``clk_cfg`` a window
+of 14.4 ps early and 86.6 ps late against ``clk_core`` at FF (54.3 ps
+early and 163.3 ps late at SS). Its early limit at FF is the copy of the
+face bases as on the block, 0.9 ps tighter, and at SS the copy of
+``MIN_LOD`` into the shadow (``u_cfg.u_slave.min_lod_q[0]`` to
+``u_cfg.u_update.min_lod_q[0]``). Its late limit is the update sequence's
+flag into the slave's write ready at both corners. The read-in check of
+the 1.1 GHz ECO on run 64 gives 13.5 ps early and 87.6 ps late at FF
+(48.2 ps early and 175.7 ps late at SS). Its early limit is the copy of
+``MIN_LOD`` into the shadow (``u_cfg.u_slave.min_lod_q[2]`` to
+``u_cfg.u_update.min_lod_q[2]``) at both corners, 5.1 ps tighter than on
+the grade at FF, and its late limit the update sequence's flag that a
+write has been copied, into the slave's write response at SS and write
+ready at FF. A top that takes an ECO level keeps that level's window.
 
 
 Ports outside the models' tolerance, minimum-level ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make eco-handoff-check`` on the ECO layout of run 26 (build of
-commit cc244e7), against its sign-off figures. The reset pins stand as in
-the release's list, for the same reason. The released rows of
-``axi_araddr[2]`` at hold are within the tolerance on the ECO layout.
+From ``make eco-handoff-check`` on the ECO layout of run 63, against its
+sign-off figures. Flat timing is within 0.4 ps of the sign-off's in both
+modes at SS and FF. The one row is pessimistic: the model asks for more
+setup than flat timing needs.
 
 .. list-table::
    :header-rows: 1
@@ -573,45 +694,18 @@ the release's list, for the same reason. The released rows of
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
+     - ``axi_araddr[5]``
      - setup
-     - Model -160.5 ps, flat 32.0 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the release).
-   * - SS
-     - ``rst_cfg_n``
-     - setup
-     - Model -87.0 ps, flat 13.5 ps, for the same reason.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -96.3 ps, flat 15.4 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -54.0 ps, flat 6.2 ps, for the same reason.
-   * - SS
-     - ``axi_araddr*``
-     - setup
-     - Every ``axi_araddr`` bit but bit 3: the model asks 6.8 to 7.6 ps
-       more setup than flat timing (``axi_araddr[0]`` 253.3 ps against
-       245.8 ps), so it is pessimistic. The worst paths now run through
-       the ECO's read decode into ``rdata_q``. We did not trace which arcs
-       the model writer reads slower than OpenSTA there.
-   * - FF
-     - ``axi_araddr*``
-     - setup
-     - The same bits but bits 2 and 3, 5.5 to 5.7 ps pessimistic
-       (``axi_araddr[0]`` 142.7 ps against 137.1 ps).
+     - Model 145.3 ps, flat 139.3 ps, 6.0 ps pessimistic. Not traced.
 
 Ports outside the models' tolerance, 1.1 GHz grade with the minimum-level ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``make eco-handoff-check SPEED_GRADE=1g1`` on the ECO layout of run
-26 (build of commit cc244e7). ``fill_req_ready`` at SS (model 129.5 ps,
-flat 136.1 ps) fails the check as on the grade and is not listed: it is an
-open item (signoff/pending).
+64, against its sign-off figures. Flat timing is within 0.4 ps of the
+sign-off's in both modes at SS and FF. ``fill_req_ready`` lies within
+0.2 ps of flat timing at both corners, as on the grade. Every row is
+pessimistic: the model asks for more hold than flat timing needs.
 
 .. list-table::
    :header-rows: 1
@@ -621,31 +715,13 @@ open item (signoff/pending).
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
-     - setup
-     - Model -121.0 ps, flat 53.8 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the release).
+     - ``axi_araddr[2]``
+     - hold
+     - Model 49.0 ps, flat 42.5 ps, 6.5 ps pessimistic. Not traced.
    * - SS
-     - ``rst_cfg_n``
-     - setup
-     - Model -86.6 ps, flat 21.4 ps, for the same reason.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -76.6 ps, flat 29.8 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -53.2 ps, flat 10.1 ps, for the same reason.
-   * - FF
      - ``axi_araddr[3]``
      - hold
-     - Model 34.1 ps, flat 27.9 ps: the model asks 6.2 ps more hold than
-       the block needs, so it is pessimistic. The path runs through the
-       ECO's read decode into ``rdata_q``; we did not trace the arcs
-       behind the difference.
+     - Model 20.9 ps, flat 13.4 ps, 7.5 ps pessimistic. Not traced.
 
 Compact derivative (release 1.3)
 --------------------------------
@@ -659,16 +735,16 @@ DERIVATIVE=compact`` into build/compact/handoff, with the same file names
 and module name as the release's, so a cluster takes either block's views
 as a whole but never mixes them.
 
-What changes for the top against release 1.0 (``make
+What changes for the top against the 1.0 GHz block (``make
 footprint-compare-compact``, which compares the derivative's final DEF and
-abstract with release 1.0's):
+abstract of run 65 with those of run 63):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.0
-     - compact derivative
+     - 1.0 GHz block (run 63)
+     - compact derivative (run 65)
    * - die
      - 194.022 x 130.14 um (25,250.0 um2)
      - 185.166 x 124.2 um (22,997.6 um2), 2,252.4 um2 less
@@ -685,7 +761,7 @@ abstract with release 1.0's):
      - 128 from 84.012 to 141.712 um, clocks at the middle
      - 128 from 79.596 to 137.296 um, clocks at the middle
    * - bank row
-     - from 87.024 um up, pairs 48.9 um apart
+     - from 87.024 um up, pairs 48.5 um apart
      - from 81.12 um up, pairs 46.3 um apart
    * - supply pins on M9
      - 18 shapes a net
@@ -693,7 +769,7 @@ abstract with release 1.0's):
 
 774 of the 776 signal pins moved, and every bank moved, so the top must
 take the derivative's abstract and place its routing to the new pin
-places. What stays as in release 1.0:
+places. What stays as on the 1.0 GHz block:
 
 - Every signal pin's edge, layer and order along its edge (the
   comparison requires them equal), the supply pins' names, layer and use,
@@ -705,7 +781,7 @@ places. What stays as in release 1.0:
   over the block.
 - The register map of release 1.2, with ``MIN_LOD`` at 0x018.
 
-Clock figures of the derivative (run 30), as the hand-off constraints give
+Clock figures of the derivative (run 65), as the hand-off constraints give
 them and from the project's clock tree check:
 
 .. list-table::
@@ -716,29 +792,29 @@ them and from the project's clock tree check:
      - early, late (ps)
      - insertion delay and skew over every register and bank pin (ps)
    * - ``clk_core``, SS
-     - 193.9 (release 1.0: 195.3)
-     - 177.2, 210.5
-     - 228.1, 28.2
+     - 196.1 (1.0 GHz block, run 63: 198.1)
+     - 179.7, 212.4
+     - 235.2, 34.5
    * - ``clk_cfg``, SS
-     - 125.5 (121.4)
-     - 114.7, 136.2
-     - 137.1, 5.2
+     - 128.5 (126.9)
+     - 118.2, 138.8
+     - 140.6, 4.3
    * - ``clk_core``, FF
-     - 115.1 (116.2)
-     - 105.9, 124.2
-     - 131.9, 20.0
+     - 116.2 (118.3)
+     - 107.2, 125.2
+     - 137.5, 26.3
    * - ``clk_cfg``, FF
-     - 74.3 (71.7)
-     - 68.6, 80.1
-     - 77.1, 2.5
+     - 75.2 (74.9)
+     - 69.7, 80.8
+     - 79.4, 4.8
 
 The derivative carries 896 spare cells (names ``spare_*``) with their
 inputs tied low and their outputs open. They reach no port and no clock,
 and the netlist and models hold them as they are.
 
 The window for ``clk_cfg`` against ``clk_core`` at the block's pins
-comes from the same four kinds of path as at release 1.0, timed flat on
-run 30's views by the read-in check (``make handoff-check
+comes from the same four kinds of path as on the 1.0 GHz block, timed
+flat on run 65's views by the read-in check (``make handoff-check
 DERIVATIVE=compact``):
 
 .. list-table::
@@ -748,39 +824,38 @@ DERIVATIVE=compact``):
      - SS (ps)
      - FF (ps)
    * - ``clk_core`` to ``clk_cfg``, setup
-     - 308.5
-     - 377.9
+     - 319.4
+     - 380.4
    * - ``clk_core`` to ``clk_cfg``, hold
-     - 133.7
-     - 70.6
+     - 185.4
+     - 91.8
    * - ``clk_cfg`` to ``clk_core``, setup
-     - 569.5
-     - 771.1
+     - 652.2
+     - 805.2
    * - ``clk_cfg`` to ``clk_core``, hold
-     - 54.8
-     - 18.3
+     - 42.4
+     - 11.9
 
-The late limit is again the update sequence's flag into the slave's write
-readies (``u_cfg.u_update.link_q`` to ``u_cfg.u_slave.wready_q``). The
-early one is now the slave's request into the sequence's finish flag
-(``u_cfg.u_slave.request_q`` to ``u_cfg.u_update.done_q``). The top must
-keep ``clk_cfg`` between 18.3 ps early and 70.6 ps late against
-``clk_core`` at FF. That is 13.7 ps narrower on the late side than release
-1.0's window, so a top balanced for release 1.0 must be checked again.
+At both corners the late limit is the update sequence's flag into the
+slave's write ready (``u_cfg.u_update.link_q`` to
+``u_cfg.u_slave.awready_q``), and the early one is the slave's invalidate
+request into the sequence's flag that it clears the cache
+(``u_cfg.u_slave.invalidate_q`` to ``u_cfg.u_update.serving_clear``). The
+top must keep ``clk_cfg`` between 11.9 ps early and 91.8 ps late against
+``clk_core`` at FF. That is 3.4 ps narrower on the early side than the
+1.0 GHz block's window (15.3 ps on run 63), so a top balanced for the
+1.0 GHz block must be checked again.
 
 
 Ports outside the models' tolerance, compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make handoff-check DERIVATIVE=compact`` on run 30's views, against
+From ``make handoff-check DERIVATIVE=compact`` on run 65's views, against
 its sign-off figures. Flat timing equals the sign-off's within 0.1 ps in
-both modes at SS and FF. The reset pins stand as in the release's list, for
-the same reason. Every other row is pessimistic: the model asks for more
-setup or hold than flat timing needs. The fill pins over the bank row,
-where the 1.1 GHz grade's ``fill_req_ready`` model was optimistic, were
-read first: their models lie within 2.7 ps of flat timing at both
-corners (``fill_req_ready`` among them), but for ``fill_data_valid``
-below.
+both modes at SS and FF. Every row is pessimistic: the model asks for
+more setup or hold than flat timing needs. The models of the fill pins
+over the bank row lie within 2.5 ps of flat timing at both corners
+(``fill_req_ready`` among them).
 
 .. list-table::
    :header-rows: 1
@@ -790,44 +865,101 @@ below.
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
+     - ``axi_araddr[0]``
      - setup
-     - Model -120.4 ps, flat 52.9 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the release).
+     - Model 211.3 ps, flat 205.9 ps, 5.4 ps pessimistic. Not traced.
    * - SS
-     - ``rst_cfg_n``
+     - ``axi_araddr[1]``
      - setup
-     - Model -79.8 ps, flat 24.1 ps, for the same reason.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -75.5 ps, flat 29.2 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -51.5 ps, flat 11.9 ps, for the same reason.
+     - Model 196.3 ps, flat 190.8 ps, 5.5 ps pessimistic. Not traced.
    * - SS
-     - ``axi_araddr*``
+     - ``axi_araddr[2]``
      - setup
-     - Every ``axi_araddr`` bit but bit 8: the model asks 9.5 to 10.1 ps
-       more setup than flat timing (``axi_araddr[0]`` 219.4 ps against
-       209.7 ps), so it is pessimistic. As on the ECO levels, the worst
-       paths run through the minimum-level read decode into ``rdata_q``;
-       we did not trace which arcs the model writer reads slower than
-       OpenSTA there.
-   * - FF
-     - ``axi_araddr*``
-     - setup
-     - Every bit, 7.3 to 8.3 ps pessimistic (``axi_araddr[0]`` 129.5 ps
-       against 121.2 ps).
+     - Model 182.5 ps, flat 173.9 ps, 8.6 ps pessimistic. Not traced.
    * - SS
-     - ``fill_data_valid``
+     - ``axi_araddr[3]``
+     - setup
+     - Model 177.0 ps, flat 167.6 ps, 9.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[4]``
+     - setup
+     - Model 178.2 ps, flat 169.9 ps, 8.3 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[5]``
+     - setup
+     - Model 200.9 ps, flat 195.5 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[6]``
+     - setup
+     - Model 217.6 ps, flat 212.1 ps, 5.5 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[7]``
+     - setup
+     - Model 216.7 ps, flat 211.2 ps, 5.5 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[9]``
+     - setup
+     - Model 213.1 ps, flat 207.7 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[10]``
+     - setup
+     - Model 214.6 ps, flat 209.2 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[11]``
+     - setup
+     - Model 215.4 ps, flat 210.0 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[3]``
      - hold
-     - Model 128.5 ps, flat 123.0 ps, 5.5 ps pessimistic. The pin is on
-       the north edge above the bank row, at the middle of the fill
-       request group; the cause was not traced.
+     - Model 58.2 ps, flat 51.5 ps, 6.7 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[0]``
+     - setup
+     - Model 120.6 ps, flat 113.4 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[1]``
+     - setup
+     - Model 112.8 ps, flat 105.6 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[2]``
+     - setup
+     - Model 115.9 ps, flat 108.6 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[3]``
+     - setup
+     - Model 115.2 ps, flat 107.5 ps, 7.8 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[5]``
+     - setup
+     - Model 116.7 ps, flat 109.5 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[6]``
+     - setup
+     - Model 127.1 ps, flat 119.9 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[7]``
+     - setup
+     - Model 126.4 ps, flat 119.1 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[9]``
+     - setup
+     - Model 121.7 ps, flat 114.5 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[10]``
+     - setup
+     - Model 122.7 ps, flat 115.4 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[11]``
+     - setup
+     - Model 123.1 ps, flat 115.9 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[6]``
+     - hold
+     - Model 26.9 ps, flat 21.2 ps, 5.7 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[7]``
+     - hold
+     - Model 27.3 ps, flat 22.1 ps, 5.2 ps pessimistic. Not traced.
 
 
 Idle-status ECO (release 1.4)
@@ -880,72 +1012,77 @@ AXI4-Lite arcs against the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make DERIVATIVE=compact idle-arcs`` compares the idle level's Liberty
-arcs of the ``axi_*`` ports with the derivative's (run 35's views against
-the derivative's rebuilt ones). Every other port's arcs are equal within
-0.1 ps, and the footprint check (``idle-footprint-check``) finds the die,
-778 pins in order, 8 bank places and the abstract equal. Differences of
-0.1 ps and more:
+arcs of the ``axi_*`` ports with the derivative's (run 65's views of both
+levels). The same script over every port finds the arcs of the other ports
+equal within 0.3 ps, and the footprint check (``idle-footprint-check``)
+finds the die, 778 pins in order, 8 bank places and the abstract equal.
+Differences of 1 ps and more, at the first point of each table:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - arc
-     - derivative
-     - idle ECO
-     - cause
+     - derivative (ps)
+     - idle ECO (ps)
    * - SS
-     - ``axi_araddr[2]`` setup, fall
-     - 176.8 ps
-     - 198.6 ps
-     - The 0x004 decode of the new read bit loads the decode nets of
-       ``axi_araddr[2]`` and ``axi_araddr[8]`` to ``[11]``.
+     - ``axi_araddr[2]`` setup, fall / rise
+     - 177.4 / 194.6
+     - 226.1 / 242.5
+   * - SS
+     - ``axi_araddr[3]`` setup, fall / rise
+     - 178.3 / 189.3
+     - 222.3 / 228.4
+   * - SS
+     - ``axi_araddr[4]`` setup, fall / rise
+     - 175.8 / 190.4
+     - 224.8 / 238.5
    * - SS
      - ``axi_araddr[8]`` setup, fall / rise
-     - 184.7 / 140.5 ps
-     - 206.1 / 144.2 ps
-     - the same
+     - 183.2 / 142.7
+     - 196.0 / 148.4
    * - SS
-     - ``axi_araddr[5]`` setup, fall
-     - 156.1 ps
-     - 168.2 ps
-     - the same decode tree
-   * - SS
-     - ``axi_araddr[6]``, ``[7]`` setup, rise
-     - 148.2, 147.4 ps
-     - 150.2, 151.6 ps
-     - the same decode tree
-   * - SS
-     - ``axi_araddr[0]`` hold, rise / fall
-     - 34.1 / -0.3 ps
-     - 22.6 / -12.8 ps
-     - The bit's decode path is longer, so less hold is needed.
+     - ``axi_araddr[0]``, ``[1]`` setup, rise
+     - 165.3, 164.5
+     - 171.0, 170.2
    * - FF
-     - ``axi_araddr[0]`` hold, rise / fall
-     - 28.6 / 8.8 ps
-     - 22.1 / 3.9 ps
-     - the same
+     - ``axi_araddr[2]`` setup, fall / rise
+     - 108.2 / 121.5
+     - 118.6 / 132.7
+   * - FF
+     - ``axi_araddr[3]`` setup, fall / rise
+     - 98.4 / 121.0
+     - 120.1 / 124.4
+   * - FF
+     - ``axi_araddr[4]`` setup, fall / rise
+     - 109.4 / 107.9
+     - 117.9 / 131.0
    * - FF
      - ``axi_araddr[8]`` setup, fall
-     - 104.3 ps
-     - 106.3 ps
-     - the same decode tree
-   * - SS, FF
-     - other ``axi_araddr``, ``axi_awvalid`` and ``axi_wdata[18]`` arcs
-     - 
-     - within 0.2 ps (0.3 ps at ``axi_araddr[3]`` FF, 0.9 ps at
-       ``axi_araddr[1]`` FF hold)
-     - new extraction of the rewired nets
+     - 100.7
+     - 104.6
+   * - FF
+     - ``axi_araddr[0]``, ``[1]`` setup, rise
+     - 86.9, 86.2
+     - 89.6, 88.9
 
-No output arc changes, and the port budgets hold with the new arcs
-(sign-off's slack and port checks, run 35).
+The other differences are at most 0.5 ps, at hold of ``axi_araddr[3]``
+and ``axi_awvalid`` and at ``axi_wdata[4]`` and ``axi_wdata[15]``. No
+output arc changes. The paths behind the changes were not traced on this
+layout. The port budgets hold with the
+new arcs (sign-off's slack check of the idle level, run 65).
 
 Ports outside the models' tolerance, idle-status ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make DERIVATIVE=compact idle-handoff-check`` on run 35's views,
-against its sign-off figures. The ports and causes are the derivative's,
-with figures within 0.2 ps of its own list.
+From ``make DERIVATIVE=compact idle-handoff-check`` on run 65's views,
+against its sign-off figures. Flat timing equals the sign-off's within
+0.1 ps in both modes at SS and FF. The ports are the derivative's, with
+setup at ``axi_araddr[4]`` at FF in addition. At SS the model asks 12.2
+to 12.6 ps more setup than flat timing at ``axi_araddr[2]`` to ``[4]``,
+where the derivative's model asks 8.3 to 9.4 ps more. Every other
+difference between model and flat timing lies within 0.9 ps of the
+derivative's. Every row is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -955,40 +1092,105 @@ with figures within 0.2 ps of its own list.
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
+     - ``axi_araddr[0]``
      - setup
-     - Model -120.5 ps, flat 53.0 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the release).
+     - Model 211.3 ps, flat 205.9 ps, 5.4 ps pessimistic. Not traced.
    * - SS
-     - ``rst_cfg_n``
+     - ``axi_araddr[1]``
      - setup
-     - Model -79.8 ps, flat 24.1 ps, for the same reason.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -75.5 ps, flat 29.3 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -51.5 ps, flat 11.9 ps, for the same reason.
+     - Model 196.2 ps, flat 190.8 ps, 5.5 ps pessimistic. Not traced.
    * - SS
-     - ``axi_araddr*``
+     - ``axi_araddr[2]``
      - setup
-     - Every ``axi_araddr`` bit but bit 8: the model asks 9.5 to 10.1 ps
-       more setup than flat timing (``axi_araddr[0]`` 219.2 ps against
-       209.6 ps), pessimistic, as on the derivative.
-   * - FF
-     - ``axi_araddr*``
-     - setup
-     - Every bit but bit 8, 7.3 to 8.3 ps pessimistic (``axi_araddr[0]``
-       129.5 ps against 121.2 ps).
+     - Model 230.4 ps, flat 217.8 ps, 12.6 ps pessimistic. Not traced.
    * - SS
-     - ``fill_data_valid``
+     - ``axi_araddr[3]``
+     - setup
+     - Model 216.1 ps, flat 203.8 ps, 12.3 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[4]``
+     - setup
+     - Model 226.3 ps, flat 214.0 ps, 12.2 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[5]``
+     - setup
+     - Model 200.8 ps, flat 195.5 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[6]``
+     - setup
+     - Model 217.6 ps, flat 212.1 ps, 5.5 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[7]``
+     - setup
+     - Model 216.7 ps, flat 211.1 ps, 5.5 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[9]``
+     - setup
+     - Model 213.1 ps, flat 207.7 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[10]``
+     - setup
+     - Model 214.6 ps, flat 209.2 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[11]``
+     - setup
+     - Model 215.4 ps, flat 210.0 ps, 5.4 ps pessimistic. Not traced.
+   * - SS
+     - ``axi_araddr[3]``
      - hold
-     - Model 128.6 ps, flat 123.1 ps, 5.5 ps pessimistic, as on the
-       derivative.
+     - Model 58.1 ps, flat 51.5 ps, 6.5 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[0]``
+     - setup
+     - Model 120.6 ps, flat 113.3 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[1]``
+     - setup
+     - Model 112.9 ps, flat 105.5 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[2]``
+     - setup
+     - Model 127.1 ps, flat 120.0 ps, 7.1 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[3]``
+     - setup
+     - Model 118.7 ps, flat 111.8 ps, 6.9 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[4]``
+     - setup
+     - Model 125.4 ps, flat 118.5 ps, 6.9 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[5]``
+     - setup
+     - Model 116.7 ps, flat 109.5 ps, 7.2 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[6]``
+     - setup
+     - Model 127.2 ps, flat 119.9 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[7]``
+     - setup
+     - Model 126.5 ps, flat 119.1 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[9]``
+     - setup
+     - Model 121.7 ps, flat 114.5 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[10]``
+     - setup
+     - Model 122.7 ps, flat 115.4 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[11]``
+     - setup
+     - Model 123.1 ps, flat 115.9 ps, 7.3 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[6]``
+     - hold
+     - Model 26.9 ps, flat 21.2 ps, 5.7 ps pessimistic. Not traced.
+   * - FF
+     - ``axi_araddr[7]``
+     - hold
+     - Model 27.3 ps, flat 22.1 ps, 5.2 ps pessimistic. Not traced.
 
 
 32 KB derivative (release 1.5)
@@ -1002,16 +1204,16 @@ are built by ``make handoff DERIVATIVE=32kb`` into build/32kb/handoff,
 with the same file names and module name as the release's, so a cluster
 takes either block's views as a whole but never mixes them.
 
-What changes for the top against release 1.0 (``make
+What changes for the top against the 1.0 GHz block (``make
 footprint-compare-32kb``, which compares the derivative's final DEF and
-abstract of run 47 with release 1.0's and lists the banks as changed):
+abstract of run 66 with those of run 63 and lists the banks as changed):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.0
-     - 32 KB derivative
+     - 1.0 GHz block (run 63)
+     - 32 KB derivative (run 66)
    * - die
      - 194.022 x 130.14 um (25,250.0 um2)
      - 239.922 x 160.65 um (38,543.5 um2), 13,293.4 um2 more
@@ -1020,7 +1222,7 @@ abstract of run 47 with release 1.0's and lists the banks as changed):
      - 3.700 mm2
    * - west pins (request, then result)
      - 356 from 3.088 to 85.020 um
-     - 356 from 3.088 to 73.548 um
+     - 356 from 3.088 to 70.332 um
    * - north pins (fill)
      - 292 from 3.420 to 190.608 um
      - 292 from 3.948 to 235.920 um
@@ -1029,7 +1231,7 @@ abstract of run 47 with release 1.0's and lists the banks as changed):
      - 128 from 106.956 to 164.688 um, clocks at the middle
    * - banks
      - eight ``fakeram_256x64`` from 87.024 um up, MY beside R0
-     - eight ``fakeram_256x128`` from 75.528 um up, turned pairs (R180
+     - eight ``fakeram_256x128`` from 72.312 um up, turned pairs (R180
        beside MX)
    * - supply pins on M9
      - 18 shapes a net
@@ -1040,18 +1242,18 @@ abstract of run 47 with release 1.0's and lists the banks as changed):
 
 775 of the 776 signal pins moved, and every bank changed, so the top must
 take the derivative's abstract and place its routing to the new pin
-places. What stays as in release 1.0: every signal pin's edge, layer and
-order along its edge (the comparison requires them equal), the supply
+places. What stays as on the 1.0 GHz block: every signal pin's edge, layer
+and order along its edge (the comparison requires them equal), the supply
 pins' names, layer and use, the bank names, the layers that the abstract
 blocks, the port budgets, the clocks and their relation, the insertion
 delay and skew limits, the reset rules and pins, the scan ports, and the
 routing rules over the block. The registers are release 1.4's, with
-``MIN_LOD`` at 0x018 and ``STATUS.IDLE``. The comparison was seen to fail
-on copies of the DEF and abstract with two south-edge pins swapped and
-with one pin moved to the north edge (``make
+``MIN_LOD`` at 0x018 and ``STATUS.IDLE``. On run 66 the comparison was
+seen to fail on copies of the DEF and abstract with two south-edge pins
+swapped and with one pin moved to the north edge (``make
 footprint-compare-32kb-self``).
 
-Clock figures of the derivative, from flat timing of run 47's views by
+Clock figures of the derivative, from flat timing of run 66's views by
 the read-in check (``make handoff-check DERIVATIVE=32kb``):
 
 .. list-table::
@@ -1061,22 +1263,27 @@ the read-in check (``make handoff-check DERIVATIVE=32kb``):
      - late arrival at the flops (ps)
      - late arrival at the banks (ps)
    * - ``clk_core``, SS
-     - 205.2 to 241.8, mean 224.0
-     - 190.9 to 225.1
+     - 200.7 to 234.1, mean 214.2
+     - 195.4 to 212.9
    * - ``clk_cfg``, SS
-     - 117.6 to 119.9, mean 118.8
+     - 117.7 to 122.0, mean 120.2
      -
    * - ``clk_core``, FF
-     - 121.9 to 145.0, mean 133.8
-     - 114.4 to 143.8
+     - 117.6 to 140.3, mean 128.1
+     - 116.2 to 131.6
    * - ``clk_cfg``, FF
-     - 68.3 to 70.6, mean 69.4
+     - 69.2 to 71.4, mean 70.3
      -
 
-The top must keep ``clk_cfg`` between 18.4 ps early and 85.0 ps late
-against ``clk_core`` at the block's pins at FF (63.3 ps early and 158.9 ps
-late at SS). The late limit is the update sequence's flag into the
-slave's write readies, as at release 1.0 (84.3 ps late at FF).
+The top must keep ``clk_cfg`` between 17.0 ps early and 77.7 ps late
+against ``clk_core`` at the block's pins at FF (56.1 ps early and 151.2 ps
+late at SS). At both corners the late limit is the update sequence's flag
+into the slave's write ready (``u_cfg.u_update.link_q`` to
+``u_cfg.u_slave.awready_q``), the kind of path that sets it on the 1.0 GHz
+block at SS, and the early limit is the copy of the level count into the
+core's shadow copy (``u_cfg.u_slave.levels_q[0]`` to
+``u_cfg.u_update.levels_q[0]``). The late limit at FF is 7.6 ps tighter
+than on the 1.0 GHz block (85.3 ps on run 63).
 
 The derivative carries 1,064 spare cells (names ``spare_*``), tied and
 open as on the compact derivative.
@@ -1084,11 +1291,10 @@ open as on the compact derivative.
 Ports outside the models' tolerance, 32 KB derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make handoff-check DERIVATIVE=32kb`` on run 58's views, against
-its sign-off figures. Flat timing equals the sign-off's within 0.2 ps in
-both modes at SS and FF. The reset pins stand as in the release's list, for
-the same reason. Every other row is pessimistic: the model asks for more
-setup or hold than flat timing needs.
+From ``make handoff-check DERIVATIVE=32kb`` on run 66's views, against
+its sign-off figures. Flat timing equals the sign-off's within 0.4 ps in
+both modes at SS and FF. Every row is pessimistic: the model asks for
+more setup than flat timing needs.
 
 Release 1.5's layout (run 47) had its fill pin models off in two ways,
 which the port trace of runs 53 to 58 separated. First, the fill data
@@ -1103,9 +1309,10 @@ whose arcs from one output to the other the model writer drops (5.4 ps
 optimistic setup at SS). Since release 1.6 the input port buffers stand
 in a strip of rows between the north edge and the bank row, within a few
 um of their pins, and the full adders between the input ports and their
-first registers are taken apart. Every fill pin's model is now within 0.9
-ps of flat timing at both corners, and no port's model is optimistic
-beyond the tolerance, so the top needs no margin of its own at these pins.
+first registers are taken apart. On run 66 every fill pin's model is
+within 1.4 ps of flat timing at both corners, and no port's model but
+those of the reset pins (Resets) is optimistic beyond the tolerance, so
+the top needs no margin of its own at the fill pins.
 
 .. list-table::
    :header-rows: 1
@@ -1115,44 +1322,22 @@ beyond the tolerance, so the top needs no margin of its own at these pins.
      - figure
      - cause
    * - SS
-     - ``rst_core_n``
+     - ``axi_araddr[0]``
      - setup
-     - Model -134.5 ps, flat 55.7 ps. The model times the reset pin as a
-       recovery check against the clock at the block's pin, while the
-       constraints bound it by one period without clock latency (list of
-       the release).
+     - Model 221.4 ps, flat 215.8 ps, 5.6 ps pessimistic. Not traced.
    * - SS
-     - ``rst_cfg_n``
+     - ``axi_araddr[6]``
      - setup
-     - Model -89.4 ps, flat 19.0 ps, for the same reason.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -82.9 ps, flat 29.8 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -55.8 ps, flat 9.4 ps, for the same reason.
+     - Model 247.4 ps, flat 241.8 ps, 5.6 ps pessimistic. Not traced.
    * - SS
-     - ``axi_araddr*``
+     - ``axi_araddr[7]``
      - setup
-     - 8 bits, 11.2 to 11.3 ps pessimistic (``axi_araddr[0]`` 251.3 ps
-       against 240.0 ps), through the read decode as on the compact
-       derivative; not traced further.
+     - Model 248.1 ps, flat 242.5 ps, 5.6 ps pessimistic. Not traced.
    * - FF
-     - ``axi_araddr*``
+     - ``axi_araddr[0]``
      - setup
-     - 9 bits, 9.2 to 9.4 ps pessimistic (``axi_araddr[0]`` 155.8 ps
-       against 146.4 ps).
-   * - SS
-     - ``axi_araddr*``
-     - hold
-     - Bit 1, 8.4 ps pessimistic (model 64.3 ps, flat 55.9 ps); not
-       traced.
-   * - FF
-     - ``axi_araddr*``
-     - hold
-     - Bit 1, 7.9 ps pessimistic; not traced.
+     - Model 127.8 ps, flat 122.8 ps, 5.0 ps pessimistic, just over the
+       tolerance. Not traced.
 
 Hand-off views
 --------------
@@ -1203,12 +1388,12 @@ top.
 
 The parasitics come from OpenROAD's extraction, as sign-off's do, and not
 from the router's own. We compared the two on run 08 only and did not
-repeat it on run 12. There the router's extraction read 51.8 pF of wire
+repeat it on run 63. There the router's extraction read 51.8 pF of wire
 capacitance from the same rules where OpenROAD's read 46.5 pF, with half
 the coupling capacitance, and flat timing with it gave 19.1 ps of setup
-slack at SS against sign-off's 36.3 ps. On run 12 the hand-off SPEF is the
-same file as sign-off's parasitics but for its date line (47.1 pF of wire
-capacitance, 20.1 pF of it coupling). ASAP7 has one set of rules, so the
+slack at SS against sign-off's 36.3 ps. On run 63 the hand-off SPEF is the
+same file as sign-off's parasitics but for its date line (47.3 pF of wire
+capacitance, 19.9 pF of it coupling). ASAP7 has one set of rules, so the
 two SPEF files hold the same parasitics.
 
 The ``set_driving_cell`` lines are left out of the models' constraints,
@@ -1264,9 +1449,10 @@ What the views leave out
 
 The banks have a typical view only, which the models and flat timing use
 at both corners with a 10% derate, so every figure that passes through a
-bank is an estimate. These are the worst hold into a bank at FF (18.4 ps,
-into bank 6 from the fill registers) and the banks' clock arrivals above.
-The block's worst hold at FF (9.1 ps) does not pass through a bank. No
+bank is an estimate. These are the worst hold into a bank at FF (12.9 ps
+on run 63, into bank 5 from the fill registers) and the banks' clock
+arrivals above. The block's worst hold at FF (10.6 ps) does not pass
+through a bank. No
 port figure passes through a bank, because every port is registered.
 
 Read-in check
@@ -1315,15 +1501,13 @@ model given as the SS one (in the read-in and against flat timing), an SS
 model without timing groups, the functional SS constraints without their
 setup uncertainty, and a sign-off report without its SS hold figure.
 
-We ran ``make handoff`` and ``make handoff-check`` on run 12, with
+We ran ``make handoff`` and ``make handoff-check`` on run 63, with
 ``HANDOFF_SIGNOFF`` naming that run's sign-off, and did not run ``make
-handoff-check-self`` on it. The first check on run 12 failed on two rows
-of the list below that had come within the tolerance (setup at
-``axi_araddr[2]`` at SS and at ``axi_araddr[5]`` at FF). We took them off
-the list, and the comparison step then passed on the same views. The
-abstract is 194.022 x 130.14 um with 776 signal pins (M4 178, M5 210, M6
-178, M7 210) and 111.6 um of M9 open in supply columns. Flat timing of the
-views against sign-off:
+handoff-check-self`` on it. With the list below, the comparison step on
+these views fails at the setup of both reset pins at both corners and
+nowhere else (Resets). The abstract is 194.022 x 130.14 um with 776
+signal pins (M4 178, M5 210, M6 178, M7 210) and 111.6 um of M9 open in
+supply columns. Flat timing of the views against sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -1332,88 +1516,38 @@ views against sign-off:
      - setup WNS, flat and sign-off (ps)
      - hold WNS, flat and sign-off (ps)
    * - func, SS
-     - 37.4, 37.4
-     - 27.5, 27.5
+     - 47.1, 47.1
+     - 27.4, 27.4
    * - func, FF
-     - 238.7, 238.3
-     - 9.5, 9.1
+     - 236.3, 236.7
+     - 10.6, 10.6
    * - shift, SS
-     - 4797.2, 4797.2
-     - 27.5, 27.5
+     - 4812.9, 4812.9
+     - 27.4, 27.4
    * - shift, FF
-     - 4869.5, 4869.5
-     - 9.5, 9.1
+     - 4877.5, 4877.5
+     - 10.6, 10.6
 
-At FF, setup in mode ``func`` and hold in both modes are 0.4 ps better in
-flat timing. The worst paths come in at the fill data port (setup at
-``fill_data_valid``, hold at ``fill_data_beat[38]``). Their delays count
-from the mean late and early arrival (125.4 and 107.1 ps), where sign-off
-takes the arrival of the one register nearest the mean (125.7 and
-106.6 ps).
+At FF, setup in mode ``func`` is 0.4 ps worse in flat timing. Its worst
+path comes in at ``fill_data_valid``, whose delay counts from the mean
+late arrival (127.7 ps), where sign-off takes the late arrival of the one
+register nearest the mean (127.2 ps). The worst hold path is the same on
+both sides and does not start at a port.
 
 Of 1,522 figures at the ports at each corner, the models agree with flat
-timing within 1.1 ps at the outputs and within 5 ps at all inputs but the
-ports below. At FF the setup needs at ``axi_araddr[2]`` and
-``axi_araddr[4]`` in the model are 5.0 ps above flat timing, just inside
-the tolerance, so a later layout may bring them back onto the list.
+timing within 1.4 ps at the outputs and within 4.8 ps at every input but
+the reset pins. At SS the setup needs at every ``axi_araddr`` bit in the
+model are 4.1 to 4.7 ps above flat timing (4.7 ps at ``axi_araddr[2]``),
+just inside the tolerance, so a later layout may bring them onto the list.
 
 Ports outside the models' tolerance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 12, from ``make handoff-check``. A port outside the tolerance that is
+Run 63, from ``make handoff-check``. A port outside the tolerance that is
 not in this list fails the check, and so does a row that no longer
-applies.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - port
-     - figure
-     - cause
-   * - SS
-     - ``rst_core_n``
-     - setup
-     - Model -161.0 ps, flat 31.5 ps. The model times the reset pin as a
-       recovery check against ``clk_core`` at the block's pin, which takes
-       the clock's insertion delay off the need. The constraints bound the
-       pin instead by one period without clock latency, which no Liberty
-       arc can carry. The top must keep that bound on the reset net.
-   * - SS
-     - ``rst_cfg_n``
-     - setup
-     - Model -86.6 ps, flat 13.5 ps, for the same reason as
-       ``rst_core_n``.
-   * - FF
-     - ``rst_core_n``
-     - setup
-     - Model -96.4 ps, flat 15.2 ps, for the same reason.
-   * - FF
-     - ``rst_cfg_n``
-     - setup
-     - Model -53.8 ps, flat 6.2 ps, for the same reason.
-   * - SS
-     - ``axi_araddr[2]``
-     - hold
-     - Model 38.1 ps, flat 21.8 ps. ASAP7's AO221x1 and OA331x1 have a
-       timing arc for each state of their side inputs. On the path through
-       an AO221x1, an AO331x1 and an OA331x1 into
-       ``u_cfg.u_slave.rdata_q[0]``, the router's timer, which writes the
-       models, reads the falling arcs of the AO221x1 and the OA331x1 5.0
-       and 13.7 ps faster than OpenSTA does, so the model asks for more
-       hold than the block needs. In flat timing the worst hold path of
-       the port ends at ``u_cfg.u_slave.rdata_q[1]`` instead.
-   * - FF
-     - ``axi_araddr[2]``
-     - hold
-     - Model 30.8 ps, flat 20.5 ps. On the same path into
-       ``u_cfg.u_slave.rdata_q[0]`` the router's timer reads the falling
-       arcs of the AO221x1 and the OA331x1 2.4 and 7.4 ps faster than
-       OpenSTA does.
-
-Every difference in the list makes the model more pessimistic than flat
-timing, except at the resets, where the model is no substitute for the
-constraints' bound.
+applies. No port of run 63 but the two reset pins is outside the
+tolerance, so the list holds no row. A row takes the form of the other
+levels' lists (corner, port, figure, cause).
 
 Renewing the figures
 --------------------
@@ -1441,6 +1575,9 @@ figures from these sources:
      - the lines ``INFO model FF hold need`` of compare.rpt
    * - flat timing against sign-off, ports outside the tolerance
      - the lines ``PASS``, ``FAIL`` and ``LISTED`` of compare.rpt
+   * - setup at the reset pins, model and flat
+     - the ``FAIL`` lines of ``rst_core_n`` and ``rst_cfg_n`` in
+       compare.rpt
    * - abstract pins and obstructions
      - build/handoff/check/ss.rpt
    * - insertion delay and skew of the own clock tree check
